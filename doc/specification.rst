@@ -1,0 +1,521 @@
+Mersing-SpGEMM specification
+============================
+
+Mersing-SpGEMM multiplies a sparse matrix A by a sparse matrix B one 16 x 16
+output tile at a time, by inner products of compressed fibers. The engine
+``spgemm_engine`` contains eight identical tiles ``spgemm_tile`` in two rows
+of four, and a band of top logic between the rows. A load gives one tile up
+to 16 A rows and 16 B columns. The tile intersects every A fiber with every
+B fiber, multiplies the matched values in BF16, accumulates in FP32 and
+returns the 256 results as one output tile. Tiles run independently. Fiber
+memories and result memories are double-buffered, so that loading,
+computing and draining of consecutive loads overlap. The ports, the stream
+framing and the registers are defined in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Figure
+   * - Input stream
+     - 256 bits a cycle at 1.0 GHz (32 GB/s)
+   * - One tile, each cycle
+     - W coordinates per fiber and W products, or one skipped segment per
+       fiber
+   * - Output stream
+     - 128 bits a cycle (four FP32 results)
+   * - AXI4-Lite
+     - 32 bits at 500 MHz
+
+W is the intersection width, the parameter ``INTERSECTION_WIDTH`` of
+``spgemm_tile``. It may be 3 or 4, is set once from the first synthesis to
+the value whose tile comes nearest 26,000 cells, and is never overridden at
+instantiation.
+
+Arithmetic
+----------
+
+The result of every entry is defined by the data alone. The timing of
+windows, skips and stalls never changes a bit of it.
+
+Operands
+~~~~~~~~
+
+A BF16 value has a sign bit, an 8-bit exponent and a 7-bit fraction. An
+exponent of 0 stands for a zero of that sign, whatever the fraction, so
+subnormal inputs are flushed to zero. An exponent of 255 stands for an
+infinity when the fraction is 0 and for a NaN otherwise. FP32 values inside
+the engine follow the same rules with a 23-bit fraction. Every NaN that the
+engine produces is the canonical quiet NaN 0x7FC0_0000.
+
+Products
+~~~~~~~~
+
+The product of two BF16 values a and b is an FP32 value, decided in this
+order:
+
+#. A NaN operand, or an infinity times a zero, gives NaN.
+#. An infinity operand gives an infinity with the sign of a XOR b.
+#. A zero operand gives a zero with the sign of a XOR b.
+#. Otherwise the 8-bit significands 1.f are multiplied exactly into a 16-bit
+   significand in [1, 4), and the biased exponent is ea + eb - 127, plus 1
+   when the significand is 2 or more, which is then normalised. A biased
+   exponent of 255 or more gives an infinity with the product's sign
+   (overflow). A biased exponent of 0 or less gives a zero with the
+   product's sign (underflow, flushed). Otherwise the product is exact in
+   FP32.
+
+For example, 0x7F00 x 0x4080 = 2^129 is +Inf, and 0x1C80 x 0x1C80 = 2^-140
+is +0.0.
+
+Additions
+~~~~~~~~~
+
+The sum of two FP32 values x and y is decided in this order:
+
+#. A NaN operand, or infinities of opposite signs, gives NaN.
+#. An infinity operand gives that infinity.
+#. Two zeros give -0.0 when both are -0.0 and +0.0 otherwise.
+#. A zero operand gives the other operand.
+#. Otherwise the exact sum is formed. An exact sum of zero gives +0.0. The
+   sum is rounded to a 24-bit significand, to nearest with ties to even,
+   with an unbounded exponent. A rounded magnitude of 2^128 or more gives an
+   infinity with the sum's sign. A rounded magnitude below 2^-126 gives a
+   zero with the sum's sign (flushed).
+
+Order of additions
+~~~~~~~~~~~~~~~~~~
+
+For one pair of an A fiber and a B fiber, the matches are the coordinates
+that appear in both, taken in rising order and numbered m = 0, 1, 2 and so
+on. Match m lies in group m div W at lane m mod W, and its product is p(m).
+A lane with no match holds +0.0.
+
+With W = 4, the sum of a group is (p0 + p1) + (p2 + p3). With W = 3 it is
+(p0 + p1) + p2.
+
+There are four partial sums s0 to s3, each starting at +0.0. Group g is added
+into partial sum s(g mod 4) as s + group. When the pair's groups are all
+added, the result is (s0 + s1) + (s2 + s3). A pair with no match therefore
+gives +0.0.
+
+A partial sum is never -0.0, because it starts at +0.0 and only two zeros of
+sign minus add up to -0.0. So adding a group that holds no product leaves
+every partial sum unchanged, and the hardware may add such empty groups.
+
+Output tile
+~~~~~~~~~~~
+
+Entry C[i][j] of a load is the result of the pair (A fiber i, B fiber j)
+for i below ``TILE_ROWS`` and j below ``TILE_COLS`` of that load, and +0.0
+elsewhere. A fiber that was truncated under an error rule contributes only
+the pairs that it kept.
+
+Tile
+----
+
+Ports
+~~~~~
+
+Every tile port is on the tile's north edge, which faces the band, and is
+registered at the tile boundary, inputs and outputs alike. The one
+constraint set and port budget therefore serve all eight placements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Description
+   * - ``clk``
+     - 1
+     - in
+     - Clock.
+   * - ``rst_n``
+     - 1
+     - in
+     - Registered reset from the top. It passes one more register stage in
+       the tile.
+   * - ``scan_en``
+     - 1
+     - in
+     - Shift enable and clock gate test enable.
+   * - ``scan_in``, ``scan_out``
+     - 4
+     - in, out
+     - Four scan chains.
+   * - ``fib_valid``
+     - 1
+     - in
+     - A transfer for this tile.
+   * - ``fib_data``
+     - 256
+     - in
+     - The beat's eight pairs, as on the stream.
+   * - ``fib_pair_valid``
+     - 8
+     - in
+     - Bit k: pair k present (its four ``tkeep`` bits were all high).
+   * - ``fib_keep_error``
+     - 1
+     - in
+     - A pair of this beat had differing ``tkeep`` bits. Marks the load.
+   * - ``fib_last``
+     - 1
+     - in
+     - Last beat of a fiber.
+   * - ``fib_operand``
+     - 1
+     - in
+     - 0 for A, 1 for B.
+   * - ``fib_first``
+     - 1
+     - in
+     - First beat of a load. The load's dimensions come with it.
+   * - ``fib_end``
+     - 1
+     - in
+     - This beat completes the load.
+   * - ``fib_close``
+     - 1
+     - in
+     - Closes the open load early, with the ``CUT`` rule. The transfer
+       carries no beat.
+   * - ``fib_rows``, ``fib_cols``
+     - 5
+     - in
+     - ``TILE_ROWS`` and ``TILE_COLS`` of the load, with ``fib_first``.
+   * - ``fib_k_dim``
+     - 17
+     - in
+     - ``K_DIM`` of the load, with ``fib_first``.
+   * - ``ld_credit``
+     - 1
+     - out
+     - One-cycle pulse each time the tile frees a fiber set.
+   * - ``res_ready``
+     - 1
+     - out
+     - A full result bank waits to be pulled.
+   * - ``res_request``
+     - 1
+     - in
+     - Requests the next 32-bit word of the pull.
+   * - ``res_valid``, ``res_data``, ``res_last``, ``res_error``
+     - 1, 32, 1, 1
+     - out
+     - The word, exactly four cycles after the request at the tile's ports,
+       with the last flag on word 255 and the load's error mark.
+   * - ``sts_computing``, ``sts_loading``, ``sts_result_held``
+     - 1 each
+     - out
+     - A load is computing; a load is open; a result bank is full or being
+       pulled.
+   * - ``sts_products``
+     - 3
+     - out
+     - Products retired in the cycle, 0 to W.
+   * - ``sts_short``, ``sts_order``, ``sts_capacity``
+     - 1 each
+     - out
+     - One-cycle pulses when the fill unit applies that error rule.
+
+Transfers on ``fib_`` arrive at most one a cycle. The distributor sends the
+beats of one operand at most one every two cycles, and a first beat only
+when the tile has a free fiber set. A pull is 256 requests, at most one a
+cycle, of words 16i + j holding C[i][j]. The collector starts a pull only
+while ``res_ready`` is high and no pull of that tile is running. Once it has
+received ``res_last``, ``res_ready`` shows whether the next bank is ready.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Count
+     - Use
+   * - ``spgemm_fiber_bank``
+     - fakeram_256x128
+     - 4
+     - A0, A1, B0, B1: 256 words of four pairs, 1,024 pairs each
+   * - ``spgemm_fence_memory``
+     - fakeram7_64x21
+     - 4
+     - One per fiber bank: one word per segment
+   * - ``spgemm_result_bank``
+     - fakeram7_256x32
+     - 2
+     - A 16 x 16 FP32 output tile each, one filling and one draining
+
+A fiber bank word holds four pairs, pair k in bits 32k + 31 to 32k in the
+stream's format. Word 0 of a beat is ``tdata[127:0]`` and word 1 is
+``tdata[255:128]``. Pair p of a fiber that starts at segment s lies in word
+4s + p div 4 at lane p mod 4. A fence word holds the segment's largest
+coordinate in bits 15 to 0, the number of pairs in the segment minus one in
+bits 19 to 16, and in bit 20 whether the segment is the fiber's last.
+
+Every macro is single-ported, and its read data are invalid in a cycle after
+one with ``ce_in`` low. The wrappers are the only way to a macro. A register
+beside the macro's pins drives every macro input, and every macro output
+goes straight into a register. A read presented to the wrapper's input
+register in cycle t returns data to the logic in cycle t + 3. The design
+never uses a word that the current load did not write.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - Fill unit (one per operand)
+     - Writes each beat as two words into the loading bank, writes a fence
+       per segment, keeps the fiber descriptors and applies the ``SHORT``,
+       ``ORDER`` and ``CAPACITY`` rules.
+   * - Fiber streamers (A, B)
+     - Read one 128-bit word a cycle ahead into a prefetch buffer of at least
+       four words and present a window of W pairs.
+   * - Comparator array
+     - Compares the two windows (W x W), counts how far each fiber advances
+       and selects each matched pair.
+   * - Skip-ahead unit
+     - Reads the segment fences ahead and jumps a fiber past a segment whose
+       largest coordinate lies below the other fiber's head.
+   * - Pair sequencer
+     - Walks the pairs of a load row by row, starts the fibers of each pair
+       and marks the pair's end.
+   * - Multiply-accumulate
+     - Packs matches into groups of W, multiplies them in W BF16 lanes, adds
+       each group in a fixed tree, adds the group into one of four partial
+       sums and reduces them when the pair ends.
+   * - Output writer
+     - Writes one result per pair into the filling result bank and drains
+       the full bank on request.
+
+The advance decision, from the two window registers back to themselves,
+takes exactly one cycle: compare, count and select. Nothing else sits in
+that loop. With windows a and b of W pairs, fiber A advances by the number of
+its window's coordinates that are at most b's last, and fiber B by the number
+of its window's coordinates that are at most a's last. Positions past a
+fiber's end compare as larger than any coordinate. Every coordinate that
+lies in both consumed parts is a match. A pair ends when either fiber is
+exhausted. Because skipped segments and consumed coordinates never hold a
+match that is still to come, neither skips nor stalls change the set of
+matches or their order.
+
+Fiber sets
+~~~~~~~~~~
+
+A tile has two fiber sets (banks A0, B0 or A1, B1, their fence memories and
+descriptors) and two result banks. A load fills one set. It may start
+computing when it is complete, when the previous load has finished
+computing, and when a result bank is free. The tile frees the fiber set, and
+pulses ``ld_credit``, when every result of the load has been written. A
+result bank is free again when the collector has pulled its 256th word.
+
+Reset tree
+----------
+
+``rst_n`` is registered at the top and stretched, so that a pulse of any
+length holds the tiles in reset for at least four cycles and releases the
+distributor, collector and register file at least eight cycles after the
+tiles. Each tile adds one register stage. The tile clears its port registers
+in reset, so that no stale credit or result flag reaches the top logic when
+it leaves reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Every tile and most of the top
+   * - ``s_axil_aclk``
+     - ``s_axil_aclk``
+     - 2.0 ns
+     - 10 ns
+     - AXI4-Lite interface only
+
+The neighbor divides ``s_axil_aclk`` from ``clk`` and aligns its rising
+edges with every other rising edge of ``clk`` at the pins. The constraints
+declare it as a clock generated from ``clk`` at the port, divided by 2 in
+``func`` and by 1 in ``shift``, where the tester drives both pins with the
+same 100 MHz waveform. Every path between the two clocks is therefore timed.
+A request from the AXI4-Lite interface to the register file and its
+acknowledgement are levels in a four-phase handshake, so each side acts on a
+level that the other holds for at least one cycle of the slower clock.
+
+Both modes are timed at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 30 ps of setup and 10 ps of hold uncertainty and 5% on-chip
+variation on cells and nets. The SRAM macros have typical views only and get
+a 10% derate. In ``func``, ``scan_en`` is held at 0 by case analysis, and in
+``shift`` at 1.
+
+Timing plan
+-----------
+
+The cycle leaves about 770 ps of logic between two scan flops at SS. That is
+1,000 ps less 30 ps of uncertainty, about 100 ps of clock to output of a
+scan flop, about 35 ps of setup and about 50 ps of derates, or about 18 gate
+levels. After an SRAM read, the macro's clock to output of about 240 ps with
+its derate leaves about 650 ps. The advance loop, each stage of an FP32
+addition (two or three stages an addition) and each stage of a BF16 multiply
+(one or two) are sized to those figures.
+
+An SRAM needs about 55 ps of hold on its inputs with its derate, plus 10 ps of
+uncertainty. A register beside the pins gives 45 to 54 ps of clock to output
+at FF, so the flow adds a hold delay cell on each SRAM input, about 750 in a
+tile.
+
+A fiber beat passes four registers on its way to a fiber memory: the input
+register at the west end of the band, one register near the middle of the
+band, the tile's port register and the wrapper's input register beside the
+bank. No stage spans more than about 300 um of the band.
+
+Port budgets count from the mean clock arrival at the registers, at the
+engine and at the tile alike, because the registers on both sides of every
+boundary are balanced to the same insertion delay. The tile's first budget
+comes from estimates: inputs arrive at most 450 ps after that clock, and
+outputs are stable at most 250 ps after it (an output delay of 750 ps). It is
+revised once from the first flat run with extracted parasitics, and the port
+budget record keeps, per port, the budget and the worst flat arrival over the
+eight placements before and after the revision. This is the bottom-up
+budgeting of "Shrunk-2-D: A Physical Design Methodology to Build
+Commercial-Quality Monolithic 3-D ICs" (Section III).
+
+The engine's neighbors clock their registers at 595 ps at SS. The engine's
+port registers are balanced to that latency, and the project's flat timing
+script also times every port against a clock with the neighbors' latency,
+so that an engine tree faster than its neighbors cannot hide a miss at a
+port.
+
+Performance
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Input rate
+     - One beat a cycle while consecutive beats go to different memories
+     - 1,000 beats per 1,000 cycles; at least 950 required
+   * - Workload pair
+     - 64 matching pairs at W = 4 a cycle
+     - 16 cycles
+   * - Workload load
+     - 256 pairs of 16 cycles
+     - 4,096 cycles, 16,384 products
+   * - Input of a load
+     - 32 fibers of 8 beats
+     - 256 beats
+   * - Products
+     - At least 80% of 8 W products a cycle
+     - at least 25.6 per cycle at W = 4
+
+A tile may spend about three cycles between the pairs of the workload before
+its rate falls under 80%, so the streamers fetch the next pair's fibers while
+the current pair runs.
+
+Floorplan
+---------
+
+The floorplan scripts derive every size below from the synthesized areas.
+
+The tile is a rectangle at 52% starting utilization, counting standard cells
+and macros over the core. Every port is on its north edge. A0 and A1 stand at
+the west side and B1 and B0 at the east side, and each pair faces across a
+channel that holds its streamer and its fence memories, with the macro pins,
+which are all on one edge, turned into the channel. The comparator array,
+the multiply-accumulate unit and the pair sequencer lie in the centre, and
+the fill units, the output writer and the two result banks along the north
+edge beside the ports.
+
+The engine is a 2:1 rectangle. Its width is four tile widths, three channels
+of at most 12 um and two edge gaps, and its height two tile heights, the band
+and two edge gaps. Tiles 0 to 3 form the lower row from west to east,
+unmirrored. Tiles 4 to 7 form the upper row, mirrored about X, so that every
+tile's port edge faces the band. Tiles lie on the row grid, so that every
+rail lines up. The channels hold only routing and repeaters. The fiber input
+is on the west edge in the band, the result output on the east edge in the
+band, and the AXI4-Lite port, the clocks, the resets and the scan ports on
+the south edge, with ``clk`` near its centre.
+
+Tile signals use M1 to M6, engine signals M1 to M7, and M8 and M9 carry only
+power.
+
+Clock tree
+----------
+
+The ``clk`` pin lies at the centre of the south edge. A trunk rises through
+the centre channel to the middle of the band and splits as an H-tree to the
+four columns. Each column tap feeds the tile below and the tile above at the
+middle of its band edge. The branches are equal by construction, so every
+tile's clock pin sees the same latency although the tiles lie at different
+distances from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget at SS
+   * - Engine pin to each tile's clock pin
+     - 270 ps, the eight within 15 ps of each other
+   * - Tile clock pin to every flop and SRAM clock pin in the tile
+     - 270 ps, with 40 ps of skew inside the tile
+   * - Engine pin to any sink
+     - at most 595 ps, 540 ps planned
+   * - Skew over all sinks of both levels, ``s_axil_aclk`` included
+     - at most 100 ps
+
+The top's own registers are balanced to the tiles' mean sink arrival, and
+the tile's latency is handed to the top as an offset target at each tile
+clock pin, as in the latency-aware clock tree of "CU3D: A Comprehensive
+Timing-driven Design Flow for Face-to-Face-Bonded 3D ICs" (Section 3.5). SRAM
+clock pins are balanced with the flops, not on a separate macro tree.
+
+Power
+-----
+
+The tile's grid uses M1 and M2 rails with M5 and M6 straps. Its supply pins
+are the M6 straps, and each SRAM's M4 supply pins are strapped with M5 over
+the macro. At the top, M7 straps land on the tiles' M6 pins and feed the
+band, with an M8 and M9 mesh above. The engine is fed from the core's bump
+array, modelled as feed points for each rail every 50 um in each direction
+on the M9 straps.
+
+The 3% static drop is shared: 0.75% inside the tile and 2.25% at the top. The
+boundary is the set of points where the top's M7 straps land on the tile's
+M6 straps, at a fixed pitch over every tile. The tile's own drop analysis is
+fed only at those points, so that the drop along M6 between landings is
+counted inside the tile. The engine's drop analysis loads each tile's
+landings with the tile's full workload power, SRAM estimates included, and
+its total must equal eight tiles plus the top logic. The SRAM power is the
+estimate of the requirements: 6 mW for each 256x128, 2 mW for each 256x32
+and 0.5 mW for each 64x21 at full rate.
+
+Scan and clock gating
+---------------------
+
+Every flop is on a scan chain, and every clock gate is an ICG cell behind
+``spgemm_clock_gate`` with its test enable on ``scan_en``. A tile has four
+chains, and the top has four of its own, three on ``clk`` and one on
+``s_axil_aclk``. No chain mixes clocks. Engine chain 4t + c runs through tile
+t's chain c, and chains 32 to 35 are the top's. The scan ports stand in the
+RTL from the start, with the inputs unused and the outputs tied low until the
+flow stitches the chains by location.

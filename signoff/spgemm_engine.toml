@@ -1,0 +1,40 @@
+include = "signoff/spgemm_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/engine/results/asap7/spgemm_engine/base/1_synth.v"
+odb = "build/engine/results/asap7/spgemm_engine/base/6_final.odb"
+gds = "build/engine/results/asap7/spgemm_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spgemm_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spgemm_engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/spgemm_sram_model.v", "sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/spgemm_sram_model.v", "sim/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/spgemm_sram_model.v", "sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "spgemm_tile"
+lef = "build/tile/views/spgemm_tile.lef"
+gds = "build/tile/results/asap7/spgemm_tile/base/6_final.gds"
+lib = { slow = "build/tile/views/spgemm_tile_slow.lib", fast = "build/tile/views/spgemm_tile_fast.lib", typical = "build/tile/views/spgemm_tile_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains by location after placement"

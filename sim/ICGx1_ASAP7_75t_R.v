@@ -1,0 +1,15 @@
+// behavioural model of the kit's integrated clock gate, for the project's own simulations
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latched;
+
+  always @(*) begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule
