@@ -99,9 +99,12 @@ into partial sum s(g mod 4) as s + group. When the pair's groups are all
 added, the result is (s0 + s1) + (s2 + s3). A pair with no match therefore
 gives +0.0.
 
-A partial sum is never -0.0, because it starts at +0.0 and only two zeros of
-sign minus add up to -0.0. So adding a group that holds no product leaves
-every partial sum unchanged, and the hardware may add such empty groups.
+A partial sum is never -0.0. It starts at +0.0, two zeros add up to -0.0
+only when both are -0.0, and a flushed sum is +0.0. So adding a group that
+holds no product leaves every partial sum unchanged, and the hardware may
+add such empty groups. For the same reason no result is -0.0. A product
+that underflows keeps its sign, and a group of four such products can be
+-0.0, but it leaves a partial sum at +0.0.
 
 Output tile
 ~~~~~~~~~~~
