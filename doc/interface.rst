@@ -38,17 +38,19 @@ there is no asynchronous crossing.
    Let R0 be the first ``clk`` edge at which ``rst_n`` is sampled low and R1
    the first edge after it at which ``rst_n`` is sampled high. Any pulse
    counts, one cycle included. The engine stretches the reset internally.
-   The tiles are held in reset from R0 + 3 at the latest until at least
-   R1 + 4. The distributor, the collector and the register file are held in
-   reset from R0 + 2 at the latest until at least 8 cycles after the tiles
-   leave it, and until R1 + 24 at the latest. All loads, fiber sets, results
-   and counters are cleared, every register returns to its reset value, and
+   The tiles are reset at every edge from R0 + 3 to R1 + 5. The distributor,
+   the collector and the register file are reset at every edge from R0 + 2
+   to R1 + 15, so they leave reset ten cycles after the tiles. All loads,
+   fiber sets, results and counters are cleared, every register returns to
+   its reset value, and
    every tile returns two free fiber sets to the distributor. A beat accepted
    at or after R0 is dropped. A result packet that was leaving is cut (see
    `Result stream`_). ``s_axis_fiber_tready``, ``s_axil_awready``,
    ``s_axil_wready`` and ``s_axil_arready`` are low from R0 + 2 until the
    distributor and the register file have left reset, and
-   ``m_axis_result_tvalid`` is low over the same span. An AXI4-Lite
+   ``m_axis_result_tvalid`` is low over the same span. ``tready`` can rise
+   at R1 + 16 at the earliest, and the AXI4-Lite ready signals at the first
+   ``s_axil_aclk`` edge after R1 + 16. An AXI4-Lite
    transaction that was accepted before R0 is completed after the reset
    against the reset register file, with a normal response. Because every
    register write is idempotent, a write that was already performed before
@@ -144,7 +146,8 @@ discarded.
    * - A beat with ``tuser[1]`` high for a tile that has an open load
      - The open load is closed first. Its missing fibers are empty, and a
        fiber that was partly received ends at its last kept pair. The beat
-       then opens a new load.
+       then opens a new load, one cycle later than it would otherwise
+       leave the input register.
      - ``CUT``
    * - A pair whose four ``tkeep`` bits differ
      - The pair is taken as absent.
@@ -285,7 +288,8 @@ The port serves one write and one read at a time. The write address and
 data may arrive in either order or together. The registers lie in the
 ``clk`` domain, and each access is handed to them and answered within a few
 ``s_axil_aclk`` cycles. When a complete write and a read are waiting at the
-same time, the write is performed first. Address bits 1 and 0 are ignored.
+same time, the write is performed first. A read may pass a write whose
+address or data has not arrived yet. Address bits 1 and 0 are ignored.
 A write combines the old value and the write data byte by byte under
 ``wstrb``. A write with ``wstrb`` all low changes nothing and is answered
 OKAY.
@@ -351,7 +355,8 @@ outside the register's range changes nothing and is answered SLVERR.
      - ``LOADS``
      - RW
      - 0
-     - Loads opened (first beats accepted and passed to a tile).
+     - Loads opened, counted when a first beat leaves the input register
+       for its tile.
    * - 0x034
      - ``PACKETS``
      - RW

@@ -1,0 +1,47 @@
+module spgemm_reset_control (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  output logic       reset_sample_n,
+  output logic [7:0] tile_reset_n,
+  output logic       distributor_reset_n,
+  output logic       collector_reset_n,
+  output logic       register_reset_n
+);
+
+  // With these counts the tile logic sees its last reset edge at R1 + 5, after its own stage, and the top logic at
+  // R1 + 15. Any low sample restarts the count, so a one-cycle pulse holds the tiles for four edges.
+  localparam logic [3:0] TILE_RELEASE = 4'd3;
+  localparam logic [3:0] CORE_RELEASE = 4'd14;
+
+  logic [3:0] release_count;
+  logic       tile_release;
+  logic       core_release;
+
+  always_ff @(posedge clk) begin
+    reset_sample_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_sample_n) begin
+      release_count <= 4'd0;
+    end else if (release_count != 4'hF) begin
+      release_count <= release_count + 4'd1;
+    end
+  end
+
+  assign tile_release = reset_sample_n & (release_count >= TILE_RELEASE);
+  assign core_release = reset_sample_n & (release_count >= CORE_RELEASE);
+
+  // one register per tile, placed near its tile
+  always_ff @(posedge clk) begin
+    tile_reset_n <= {8{tile_release}};
+  end
+
+  always_ff @(posedge clk) begin
+    distributor_reset_n <= core_release;
+    collector_reset_n   <= core_release;
+    register_reset_n    <= core_release;
+  end
+
+endmodule
