@@ -315,8 +315,9 @@ outside the register's range changes nothing and is answered SLVERR.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x0000_0408
-     - Bits 7 to 0: number of tiles (8). Bits 11 to 8: intersection width.
+     - 0x0000_0308
+     - Bits 7 to 0: number of tiles (8). Bits 11 to 8: intersection width
+       (3).
    * - 0x010
      - ``TILE_ROWS``
      - RW

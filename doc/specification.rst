@@ -28,9 +28,27 @@ framing and the registers are defined in :doc:`interface`.
      - 32 bits at 500 MHz
 
 W is the intersection width, the parameter ``INTERSECTION_WIDTH`` of
-``spgemm_tile``. It may be 3 or 4, is set once from the first synthesis to
-the value whose tile comes nearest 26,000 cells, and is never overridden at
-instantiation.
+``spgemm_tile``. It may be 3 or 4, and is set once from the first synthesis
+to the value whose tile comes nearest 26,000 cells. It is never overridden
+at instantiation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Tile cells after synthesis
+   * - 4
+     - 40,463
+   * - 3
+     - 35,897
+
+The figures come from the flow's synthesis of the first complete tile RTL
+(run ``synth-w4`` and ``synth-w3`` in runs/). W is therefore 3. Both
+figures lie far above the planned 26,000 cells. The multiply-accumulate unit
+alone takes about 12,000 cells, six pipelined FP32 adders most of them, and
+the compute core about 11,000, so the planned tile size is corrected to
+about 36,000 cells. The design is neither padded nor cut to meet an
+estimate.
 
 Arithmetic
 ----------
@@ -419,19 +437,19 @@ Performance
      - One beat a cycle while consecutive beats go to different memories
      - 1,000 beats per 1,000 cycles; at least 950 required
    * - Workload pair
-     - 64 matching pairs at W = 4 a cycle
-     - 16 cycles
+     - 64 matching pairs at W = 3 a cycle
+     - 22 cycles
    * - Workload load
-     - 256 pairs of 16 cycles
-     - 4,096 cycles, 16,384 products
+     - 256 pairs of 22 cycles
+     - 5,632 cycles, 16,384 products
    * - Input of a load
      - 32 fibers of 8 beats
      - 256 beats
    * - Products
      - At least 80% of 8 W products a cycle
-     - at least 25.6 per cycle at W = 4
+     - at least 19.2 per cycle at W = 3
 
-A tile may spend about three cycles between the pairs of the workload before
+A tile may spend about four cycles between the pairs of the workload before
 its rate falls under 80%, so the streamers fetch the next pair's fibers while
 the current pair runs.
 

@@ -378,7 +378,7 @@ def test_registers():
     assert engine.write_register(m.ID, 0) == m.SLVERR
     assert engine.write_register(0x100, 0) == m.SLVERR
     assert engine.read_register(0x100) == (0, m.SLVERR)
-    assert engine.read_register(m.CONFIG) == (0x408, m.OKAY)
+    assert engine.read_register(m.CONFIG) == (0x308, m.OKAY)
     assert engine.read_register(m.STATUS) == (0xFF00, m.OKAY)
     engine.registers[m.ERROR] = 0x3F
     engine.write_register(m.ERROR, 0x05)

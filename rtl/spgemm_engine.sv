@@ -45,7 +45,7 @@ module spgemm_engine (
 );
 
   // must equal the default of INTERSECTION_WIDTH in spgemm_tile, which is never overridden
-  localparam int INTERSECTION_WIDTH = 4;
+  localparam int INTERSECTION_WIDTH = 3;
 
   // resets
   logic            reset_sample_n;

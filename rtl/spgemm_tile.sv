@@ -1,5 +1,5 @@
 module spgemm_tile #(
-  parameter int INTERSECTION_WIDTH = 4
+  parameter int INTERSECTION_WIDTH = 3
 ) (
   input  logic          clk,
   input  logic          rst_n,
