@@ -14,7 +14,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=basic"]
+    "plusargs": ["+test=basic", "+test=workload", "+test=arith", "+test=errors", "+test=random +seed=1",
+                 "+test=backpressure +seed=2", "+test=flow", "+test=dims", "+test=reset_main", "+test=reset_axil",
+                 "+test=registers +seed=3"]
   },
   "spec": "doc/specification.rst",
   "model": "model/spgemm_model.py",

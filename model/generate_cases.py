@@ -734,7 +734,7 @@ def random_case(name, seed, width, loads_count):
     for tile in range(m.TILES):
         if last_cut[tile]:
             items.append(random_load(rng, tile, *dimensions, 0, 20))
-    schedule(case, items, active_limit=rng.randint(3, 8), idle=(0.8, 0.97), barrier=0.08)
+    schedule(case, items, active_limit=rng.randint(3, 8), idle=(0.8, 0.995), barrier=0.08)
     case.faults = sorted(item.fault for item in items if isinstance(item, Load) and item.fault)
     return case, None
 

@@ -49,6 +49,7 @@ module spgemm_streamer #(
 );
 
   localparam int DEPTH = 5;
+  localparam logic [2*DEPTH+1:0] EMPTY_VIEW = {1'b1, DEPTH'(0), 1'b1, DEPTH'(0)};
 
   logic                      space;
   logic [7:0]                word_pair;
@@ -404,12 +405,12 @@ module spgemm_streamer #(
     if (!rst_n) begin
       head         <= '0;
       count        <= '0;
-      view_select  <= view_choice(3'd0, 3'd0);
+      view_select  <= EMPTY_VIEW;
       offset       <= '0;
       window_valid <= 1'b0;
     end else if (start) begin
       count        <= '0;
-      view_select  <= view_choice(head, 3'd0);
+      view_select  <= EMPTY_VIEW;
       offset       <= '0;
       window_valid <= 1'b0;
     end else begin

@@ -2,9 +2,12 @@ include = "signoff/spgemm_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/engine/results/asap7/spgemm_engine/base/1_synth.v"
-odb = "build/engine/results/asap7/spgemm_engine/base/6_final.odb"
+odb = "build/engine/results/asap7/spgemm_engine/base/$stage.odb"
 gds = "build/engine/results/asap7/spgemm_engine/base/6_final.gds"
 
 [[mode]]
@@ -29,9 +32,9 @@ model = ["sim/spgemm_sram_model.v", "sim/fakeram7_256x32.v"]
 
 [[macro]]
 name = "spgemm_tile"
-lef = "build/tile/views/spgemm_tile.lef"
+lef = "build/tile/results/asap7/spgemm_tile/base/spgemm_tile.lef"
 gds = "build/tile/results/asap7/spgemm_tile/base/6_final.gds"
-lib = { slow = "build/tile/views/spgemm_tile_slow.lib", fast = "build/tile/views/spgemm_tile_fast.lib", typical = "build/tile/views/spgemm_tile_typical.lib" }
+lib = { slow = "build/tile/results/asap7/spgemm_tile/base/spgemm_tile_slow.lib", fast = "build/tile/results/asap7/spgemm_tile/base/spgemm_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

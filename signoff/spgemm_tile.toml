@@ -2,9 +2,12 @@ include = "signoff/spgemm_tile.limits.toml"
 design = "designs/spgemm_tile.json"
 patience = 2
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/tile/results/asap7/spgemm_tile/base/1_synth.v"
-odb = "build/tile/results/asap7/spgemm_tile/base/6_final.odb"
+odb = "build/tile/results/asap7/spgemm_tile/base/$stage.odb"
 gds = "build/tile/results/asap7/spgemm_tile/base/6_final.gds"
 
 [[mode]]
