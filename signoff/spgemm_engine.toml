@@ -6,7 +6,7 @@ patience = 4
 stage = "6_final"
 
 [files]
-synth = "build/engine/results/asap7/spgemm_engine/base/1_synth.v"
+synth = "build/engine/results/asap7/spgemm_engine/base/1_2_yosys.v"
 odb = "build/engine/results/asap7/spgemm_engine/base/$stage.odb"
 gds = "build/engine/results/asap7/spgemm_engine/base/6_final.gds"
 

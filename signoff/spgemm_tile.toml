@@ -6,7 +6,7 @@ patience = 2
 stage = "6_final"
 
 [files]
-synth = "build/tile/results/asap7/spgemm_tile/base/1_synth.v"
+synth = "build/tile/results/asap7/spgemm_tile/base/1_2_yosys.v"
 odb = "build/tile/results/asap7/spgemm_tile/base/$stage.odb"
 gds = "build/tile/results/asap7/spgemm_tile/base/6_final.gds"
 

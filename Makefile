@@ -1,0 +1,149 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES = 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+# Yosys maps plain flops to DFFHQx4, which has no scan twin, and the
+# platform sets DONT_USE_CELLS outright, so the list goes on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  $(if $(RTL_DIR),SPGEMM_RTL=$(abspath $(RTL_DIR)))
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+# RTL_DIR=path builds from a copy of the RTL, which keeps a run apart from
+# edits in progress.
+
+# tile
+# TILE_WIDTH=3 builds a trial with that intersection width in its own variant.
+TILE_WORK = build/tile
+TILE_VARIANT = $(if $(TILE_WIDTH),w$(TILE_WIDTH),base)
+TILE_RESULTS = $(TILE_WORK)/results/asap7/spgemm_tile/$(TILE_VARIANT)
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/spgemm_tile/$(TILE_VARIANT)
+TILE = $(ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) \
+  $(if $(TILE_WIDTH),VERILOG_TOP_PARAMS="INTERSECTION_WIDTH $(TILE_WIDTH)")
+TILE_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x128.lef \
+  $(PLATFORM_LEF)/fakeram7_64x21.lef $(PLATFORM_LEF)/fakeram7_256x32.lef
+SETTINGS = MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORE_AREA DIE_AREA SPGEMM_BAND
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile timing-tile image-tile abstract-tile
+.PHONY: check-floorplan-tile check-floorplan-tile-fails
+
+synth-tile:
+	$(TILE) synth
+	@grep -m1 -i "cells" $(TILE_REPORTS)/synth_stat.txt
+
+floorplan-tile: synth-tile
+	$(PYTHON) scripts/tile_size.py --netlist $(TILE_RESULTS)/1_2_yosys.v --lef $(TILE_LEFS) \
+	  --out $(TILE_WORK)/$(TILE_VARIANT)/tile_size.mk
+	$(TILE) floorplan
+
+place-tile: floorplan-tile
+	$(TILE) place
+
+cts-tile: place-tile
+	$(TILE) cts
+
+timing-tile: place-tile
+	$(TILE) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing \
+	  TIMING_ODB=$(abspath $(TILE_RESULTS)/3_place.odb) TIMING_REPORT=$(abspath $(TILE_REPORTS)/placed_timing.rpt)
+
+image-tile: place-tile
+	$(TILE) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=layout_image \
+	  IMAGE_ODB=$(abspath $(TILE_RESULTS)/3_place.odb) IMAGE_FILE=$(abspath $(TILE_WORK)/spgemm_tile_placed.png)
+
+$(TILE_WORK)/$(TILE_VARIANT)/settings.txt: flow/tile/config.mk flow/common/asap7.mk Makefile
+	@mkdir -p $(dir $@)
+	$(TILE) $(addprefix print-,$(SETTINGS)) > $@
+
+check-floorplan-tile: place-tile $(TILE_WORK)/$(TILE_VARIANT)/settings.txt
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --level tile --floorplan $(TILE_RESULTS)/2_1_floorplan.odb \
+	  --placed $(TILE_RESULTS)/3_place.odb --settings $(TILE_WORK)/$(TILE_VARIANT)/settings.txt
+
+# The check must fail on settings with a wrong top layer, and on a database
+# with one pin moved off the north edge.
+check-floorplan-tile-fails: place-tile $(TILE_WORK)/$(TILE_VARIANT)/settings.txt
+	sed 's/^MAX_ROUTING_LAYER: .*/MAX_ROUTING_LAYER: M7/' $(TILE_WORK)/$(TILE_VARIANT)/settings.txt > $(TILE_WORK)/$(TILE_VARIANT)/settings_wrong_layer.txt
+	! $(OPENROAD) -python -exit scripts/check_floorplan.py --level tile --floorplan $(TILE_RESULTS)/2_1_floorplan.odb \
+	  --placed $(TILE_RESULTS)/3_place.odb --settings $(TILE_WORK)/$(TILE_VARIANT)/settings_wrong_layer.txt
+	MOVE_PIN_ODB=$(TILE_RESULTS)/3_place.odb MOVE_PIN_COPY=$(TILE_WORK)/$(TILE_VARIANT)/3_place_pin_moved.odb \
+	  $(OPENROAD) -exit -no_splash tests/cases/move_pin.tcl
+	! $(OPENROAD) -python -exit scripts/check_floorplan.py --level tile --floorplan $(TILE_RESULTS)/2_1_floorplan.odb \
+	  --placed $(TILE_WORK)/$(TILE_VARIANT)/3_place_pin_moved.odb --settings $(TILE_WORK)/$(TILE_VARIANT)/settings.txt
+
+# The engine reads the tile's views, written one corner per session.
+TILE_VIEWS = $(TILE_RESULTS)/spgemm_tile.lef $(TILE_RESULTS)/spgemm_tile_slow.lib $(TILE_RESULTS)/spgemm_tile_fast.lib
+
+abstract-tile: place-tile
+	$(MAKE) --no-print-directory $(TILE_VIEWS)
+
+$(TILE_VIEWS) &: $(TILE_RESULTS)/3_place.odb flow/tile/abstract.tcl constraints/spgemm_tile_func.sdc
+	$(TILE) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow
+	$(TILE) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast
+
+# engine
+ENGINE_WORK = build/engine
+ENGINE_VARIANT = base
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/spgemm_engine/$(ENGINE_VARIANT)
+ENGINE = $(ORFS) DESIGN_CONFIG=flow/engine/config.mk WORK_HOME=$(ENGINE_WORK) FLOW_VARIANT=$(ENGINE_VARIANT) \
+  SPGEMM_TILE_VIEWS=$(abspath $(TILE_RESULTS))
+
+.PHONY: synth-engine floorplan-engine place-engine timing-engine image-engine check-floorplan-engine
+
+synth-engine: abstract-tile
+	$(ENGINE) synth
+	@grep -m1 -i "cells" $(ENGINE_WORK)/reports/asap7/spgemm_engine/$(ENGINE_VARIANT)/synth_stat.txt
+
+floorplan-engine: synth-engine
+	$(PYTHON) scripts/engine_size.py --tile-lef $(TILE_RESULTS)/spgemm_tile.lef \
+	  --out $(ENGINE_WORK)/$(ENGINE_VARIANT)/engine_size.mk
+	$(ENGINE) floorplan
+
+place-engine: floorplan-engine
+	$(ENGINE) place
+
+timing-engine: place-engine
+	$(ENGINE) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing \
+	  TIMING_ODB=$(abspath $(ENGINE_RESULTS)/3_place.odb) \
+	  TIMING_REPORT=$(abspath $(ENGINE_WORK)/reports/asap7/spgemm_engine/$(ENGINE_VARIANT)/placed_timing.rpt)
+
+image-engine: place-engine
+	$(ENGINE) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=layout_image \
+	  IMAGE_ODB=$(abspath $(ENGINE_RESULTS)/3_place.odb) IMAGE_FILE=$(abspath $(ENGINE_WORK)/spgemm_engine_placed.png)
+
+$(ENGINE_WORK)/$(ENGINE_VARIANT)/settings.txt: flow/engine/config.mk flow/common/asap7.mk Makefile
+	@mkdir -p $(dir $@)
+	$(ENGINE) $(addprefix print-,$(SETTINGS)) > $@
+
+check-floorplan-engine: place-engine $(ENGINE_WORK)/$(ENGINE_VARIANT)/settings.txt
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --level engine --floorplan $(ENGINE_RESULTS)/2_1_floorplan.odb \
+	  --placed $(ENGINE_RESULTS)/3_place.odb --settings $(ENGINE_WORK)/$(ENGINE_VARIANT)/settings.txt --chains 32 33 34 35
+
+.PHONY: clean
+clean:
+	rm -rf build/tile build/engine
+
+# checks of every landing; the summary line counts them
+.PHONY: ci check-cases four-state check-flow-tile early-tile early-engine
+
+ci:
+	bash scripts/run_ci.sh
+
+check-cases:
+	rm -rf build/ci/cases
+	$(PYTHON) model/generate_cases.py --output build/ci/cases > /dev/null
+	diff -r -x README.rst -x "*.tcl" tests/cases build/ci/cases
+
+four-state:
+	bash tb/four_state.sh
+
+# placement, macros and supplies of the placed tile
+check-flow-tile: place-tile
+	signoff run signoff/spgemm_tile.toml -D stage=3_place --only placement,macros,grid --out build/signoff/flow-tile
+
+# unconstrained endpoints and constraints that match nothing, before routing
+early-tile: place-tile
+	signoff run signoff/spgemm_tile.toml --early $(TILE_RESULTS)/3_place.odb --out build/signoff/early-tile
+
+early-engine: synth-engine
+	signoff run signoff/spgemm_engine.toml --early $(ENGINE_WORK)/results/asap7/spgemm_engine/$(ENGINE_VARIANT)/1_2_yosys.v --out build/signoff/early-engine

@@ -1,0 +1,40 @@
+export PLATFORM = asap7
+
+# cell flavours
+# LVT comes first, so it gives the flops and clock buffers. RVT is loaded for
+# the clock gate that the RTL instantiates and for the port driver of the SDC,
+# and is kept out of mapping and repair by DONT_USE_CELLS.
+export ASAP7_USE_VT = LVT SLVT RVT
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# SRAM views
+SRAM_MACROS = fakeram_256x128 fakeram7_64x21 fakeram7_256x32
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS += $(SRAM_LIBS)
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# The flow leaves scan_en free, so that hold repair covers the shift paths
+# too. The functional SDC holds it low unless this is set.
+export SPGEMM_SCAN_ENABLE_FREE = 1
+
+# every flop becomes a scan flop at the floorplan
+export POST_FLOORPLAN_TCL = $(SPGEMM_FLOW)/common/scan_replace.tcl
+
+# Port budgets follow the built tree, so the stock repair after the tree is
+# skipped and the hook reads the constraints again before it repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SPGEMM_FLOW)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# supply pins of cells added during placement
+export POST_DETAIL_PLACE_TCL = $(SPGEMM_FLOW)/common/connect_supplies.tcl

@@ -1,0 +1,42 @@
+SPGEMM_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SPGEMM_ROOT := $(abspath $(SPGEMM_FLOW)/..)
+SPGEMM_RTL ?= $(SPGEMM_ROOT)/rtl
+
+export DESIGN_NAME = spgemm_engine
+export VERILOG_FILES = $(shell python3 $(SPGEMM_ROOT)/scripts/rtl_files.py $(DESIGN_NAME) --rtl $(SPGEMM_RTL) --black-box spgemm_tile)
+export SDC_FILE = $(SPGEMM_ROOT)/constraints/spgemm_engine_func.sdc
+export SPGEMM_SDC = $(SDC_FILE)
+
+include $(SPGEMM_FLOW)/common/asap7.mk
+
+# tile views, written from the tile's own run one corner at a time
+SPGEMM_TILE_VIEWS ?= $(SPGEMM_ROOT)/build/tile/results/asap7/spgemm_tile/base
+export ADDITIONAL_LEFS += $(SPGEMM_TILE_VIEWS)/spgemm_tile.lef
+export ADDITIONAL_LIBS += $(SPGEMM_TILE_VIEWS)/spgemm_tile_slow.lib
+export SLOW_LIB_FILES += $(SPGEMM_TILE_VIEWS)/spgemm_tile_slow.lib
+export FAST_LIB_FILES += $(SPGEMM_TILE_VIEWS)/spgemm_tile_fast.lib
+
+# floorplan: outline from the tile's size, written before the floorplan step
+SPGEMM_ENGINE_SIZE = $(WORK_HOME)/$(or $(FLOW_VARIANT),base)/engine_size.mk
+-include $(SPGEMM_ENGINE_SIZE)
+export FOOTPRINT_TCL = $(SPGEMM_FLOW)/engine/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SPGEMM_FLOW)/engine/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(SPGEMM_FLOW)/engine/pdn.tcl
+
+# routing: signals up to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(SPGEMM_FLOW)/common/scan_stitch.tcl
+export SPGEMM_SCAN_CHAINS = 32 33 34 35
+export SPGEMM_SCAN_CLOCK_CHAINS = s_axil_aclk:35
+
+# restart a stage when its own scripts change
+SPGEMM_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)
+$(SPGEMM_RESULTS)/2_1_floorplan.odb: $(SPGEMM_ENGINE_SIZE) $(POST_FLOORPLAN_TCL) $(FOOTPRINT_TCL)
+$(SPGEMM_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(SPGEMM_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(SPGEMM_SDC)
