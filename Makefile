@@ -72,7 +72,8 @@ check-floorplan-tile-fails: place-tile $(TILE_WORK)/$(TILE_VARIANT)/settings.txt
 	  --placed $(TILE_WORK)/$(TILE_VARIANT)/3_place_pin_moved.odb --settings $(TILE_WORK)/$(TILE_VARIANT)/settings.txt
 
 # The engine reads the tile's views, written one corner per session.
-TILE_VIEWS = $(TILE_RESULTS)/spgemm_tile.lef $(TILE_RESULTS)/spgemm_tile_slow.lib $(TILE_RESULTS)/spgemm_tile_fast.lib
+TILE_VIEWS = $(TILE_RESULTS)/spgemm_tile.lef $(TILE_RESULTS)/spgemm_tile_slow.lib $(TILE_RESULTS)/spgemm_tile_fast.lib \
+  $(TILE_RESULTS)/spgemm_tile_typical.lib
 
 abstract-tile: place-tile
 	$(MAKE) --no-print-directory $(TILE_VIEWS)
@@ -80,6 +81,7 @@ abstract-tile: place-tile
 $(TILE_VIEWS) &: $(TILE_RESULTS)/3_place.odb flow/tile/abstract.tcl constraints/spgemm_tile_func.sdc
 	$(TILE) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow
 	$(TILE) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast
+	$(TILE) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical
 
 # engine
 ENGINE_WORK = build/engine

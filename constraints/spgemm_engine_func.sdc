@@ -53,6 +53,12 @@ set_input_delay {*}$register_port -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$register_port -max 500 [get_ports {scan_out[35]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[35]}]
 
+# scan_en is held at 0 in this mode, so every scan flop takes its D input and
+# no chain port reaches a register's state; their setup is timed in shift
+# mode at 100 MHz, and their hold stays checked here
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # fiber input stream
 set_input_delay {*}$outside -max 450 [get_ports {s_axis_fiber_tvalid s_axis_fiber_tdata[*] s_axis_fiber_tkeep[*] s_axis_fiber_tlast s_axis_fiber_tdest[*] s_axis_fiber_tuser[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {s_axis_fiber_tvalid s_axis_fiber_tdata[*] s_axis_fiber_tkeep[*] s_axis_fiber_tlast s_axis_fiber_tdest[*] s_axis_fiber_tuser[*]}]

@@ -76,19 +76,19 @@ column names the test or run that covers each finding.
      - high
      - The tile budget counts from the mean clock arrival at the tile's
        port registers.
-     - Port budget record of the first flat run
+     - Port budget record of the first flat run, not run yet
    * - R8
      - 850 ps of logic a cycle is optimistic by 55 to 90 ps once scan flops,
        setup, uncertainty and derates are counted.
      - medium
      - 770 ps between flops and 650 ps after an SRAM read.
-     - Placed slow-corner timing of the tile
+     - Placed slow-corner timing of the tile (run ``ci``, +19.3 ps)
    * - R9
      - SRAM inputs miss hold at FF by 11 to 20 ps when driven from a
        register beside the pins.
      - medium
      - One hold delay cell budgeted on each SRAM input.
-     - Routed hold at FF in the tile run
+     - Routed hold at FF in the tile run, not run yet
    * - R10
      - The tile's IR run holds its whole M6 pins at the supply and the top
        stops at the M7 landings, so the drop along M6 between landings is in
@@ -96,7 +96,7 @@ column names the test or run that covers each finding.
      - medium
      - The boundary is the set of M7 landing points, and the tile's IR run
        is fed only there.
-     - Tile and engine IR runs and their sum
+     - Tile and engine IR runs and their sum, not run yet
    * - S1
      - Matched products grouped by window would make the rounding depend on
        whether a skip fence was read in time, and so on earlier stalls and
@@ -119,14 +119,14 @@ column names the test or run that covers each finding.
      - high
      - The engine's IR run loads each tile's landings with the tile's full
        workload power, and its total must equal eight tiles plus the top.
-     - Engine IR run
+     - Engine IR run, not run yet
    * - S4
      - A port budget counted from the engine's own mean arrival hides the
        55 ps between an engine tree at 540 ps and neighbors at 595 ps.
      - medium
      - The engine's port registers are balanced to the neighbors' latency,
        and the flat timing script times every port against it.
-     - Flat timing script, port clock check
+     - Flat timing script, port clock check, not run yet
    * - S5
      - A one-cycle ``rst_n`` pulse releases the distributor before a tile's
        last credit pulse, which then counts as a third free set.

@@ -418,6 +418,12 @@ eight placements before and after the revision. This is the bottom-up
 budgeting of "Shrunk-2-D: A Physical Design Methodology to Build
 Commercial-Quality Monolithic 3-D ICs" (Section III).
 
+In ``func`` the setup of the scan ports is not timed. ``scan_en`` is held
+at 0 by case analysis there, so every scan flop takes its D input, and a
+value on ``scan_in`` can reach no register's state, nor can a register reach
+``scan_out`` other than as the chain's own output. The shift mode times those
+paths at 100 MHz, and their hold stays checked in both modes.
+
 The engine's neighbors clock their registers at 595 ps at SS. The engine's
 port registers are balanced to that latency, and the project's flat timing
 script also times every port against a clock with the neighbors' latency,

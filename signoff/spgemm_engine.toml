@@ -34,7 +34,7 @@ model = ["sim/spgemm_sram_model.v", "sim/fakeram7_256x32.v"]
 name = "spgemm_tile"
 lef = "build/tile/results/asap7/spgemm_tile/base/spgemm_tile.lef"
 gds = "build/tile/results/asap7/spgemm_tile/base/6_final.gds"
-lib = { slow = "build/tile/results/asap7/spgemm_tile/base/spgemm_tile_slow.lib", fast = "build/tile/results/asap7/spgemm_tile/base/spgemm_tile_fast.lib" }
+lib = { slow = "build/tile/results/asap7/spgemm_tile/base/spgemm_tile_slow.lib", fast = "build/tile/results/asap7/spgemm_tile/base/spgemm_tile_fast.lib", typical = "build/tile/results/asap7/spgemm_tile/base/spgemm_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

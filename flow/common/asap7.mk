@@ -22,6 +22,8 @@ export ADDITIONAL_LIBS += $(SRAM_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+# typical views, for the tile's typical timing model only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # The flow leaves scan_en free, so that hold repair covers the shift paths
 # too. The functional SDC holds it low unless this is set.
