@@ -29,7 +29,7 @@ clocks at placement.
 | tile cells | planned 26,000, at most 78,000 synthesized | 35,823 | `ci` |
 | tile outline | 52% starting utilization | 161.1 x 149.0 um die, 51.7% | `ci` |
 | tile placed WNS, `func` | at least -50 ps | +19.3 ps, 0 failing | `ci` |
-| engine placed WNS, `func` | at least -50 ps | -47.0 ps, 1 failing endpoint | `place-engine` |
+| engine placed WNS, `func` | at least -50 ps | -47.0 ps, 1 failing endpoint | `place-engine-2` |
 | engine outline | 2:1, channels at most 12 um | 699.2 x 349.6 um, 11.99 um channels, with W = 4 tile views | `place-engine` |
 | early sign-off, both levels | SIGNOFF PARTIAL | PARTIAL on both | `ci` |
 | clock insertion delay | at most 595 ps, skew 100 ps | not built yet | |
@@ -48,8 +48,8 @@ Open, and listed in signoff/pending where signoff judges them: the engine's
 mutant score (24 of 30 against 26), the engine placement that CI does not
 repeat and that still uses the tile views of a W = 4 placement, and
 everything from the clock tree on: routing, GDS, the clock budgets, the
-power grid and IR drop, flat timing, the port budget record and the whole
-sign-off. The design is not signed off.
+power grid and IR drop, flat timing, the port budget record, `make signoff` and
+the whole sign-off. The design is not signed off.
 
 ## Tools
 
@@ -64,7 +64,6 @@ No other package is installed.
 |---|---|
 | `make ci` | the test command: model self-test, cases up to date, bench and mutants through `signoff`, four-state simulation, tile through global placement with its gates and floorplan check, early sign-off of both levels |
 | `make place-tile`, `make place-engine` | the flow of each level through global placement |
-| `make signoff` | every level from a clean checkout to GDS and the whole sign-off |
 | `python3 model/generate_cases.py` | writes the bench's cases in tests/cases from the reference model |
 
 Build output goes to `build/`.
