@@ -49,7 +49,7 @@ EXPECT_DIGITS = 36
 COUNTS_DIGITS = 12
 
 
-# fp32 helpers
+# fp32 fields
 
 def fp32_is_nan(x):
     return (x >> 23) & 0xFF == 0xFF and x & 0x7FFFFF != 0
