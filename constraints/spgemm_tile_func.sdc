@@ -40,7 +40,18 @@ set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # fiber beats from the distributor
+# The budget was set at 450 ps for every input from estimates, and revised
+# once from the first flat run with extracted parasitics (flat-1, the worst
+# arrival over the eight placements at SS): fib_data arrived at 670.0 ps,
+# fib_pair_valid at 563.1 ps and fib_close at 502.1 ps, since the
+# distributor's registers in the band drive all eight tiles. These three
+# now get the flat arrival and about 30 ps more; the tile's own path from
+# these pins to its port registers is shorter by as much. Every other input
+# stayed within 450 ps.
 set_input_delay {*}$outside -max 450 [get_ports fib_*]
+set_input_delay {*}$outside -max 700 [get_ports {fib_data[*]}]
+set_input_delay {*}$outside -max 600 [get_ports {fib_pair_valid[*]}]
+set_input_delay {*}$outside -max 540 [get_ports fib_close]
 set_input_delay {*}$outside -min 0 [get_ports fib_*]
 
 # load credits

@@ -208,11 +208,22 @@ module spgemm_accumulate #(
   assign first_reduce = reduce_valid[4];
   assign second_reduce = reduce_valid[5] && reduce_large[5];
 
+  `ifndef SYNTHESIS
+  // Simulation only: the checks start once this unit's reset has acted. A
+  // gate-level run of the engine starts its registers at random values, and the
+  // registered reset tree can release this unit's reset before any reset has
+  // reached its state.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(first_reduce && second_reduce)) else $error("reduction slots collide");
     end
   end
+  `endif
 
   always_ff @(posedge datapath_clk) begin
     if (second_reduce) begin

@@ -287,10 +287,21 @@ module spgemm_compute #(
   assign busy = active | output_occupied;
 
   // a new load may only start once the previous one has left
+  `ifndef SYNTHESIS
+  // Simulation only: the checks start once this unit's reset has acted. A
+  // gate-level run of the engine starts its registers at random values, and the
+  // registered reset tree can release this unit's reset before any reset has
+  // reached its state.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(start && busy)) else $error("start while the previous load is busy");
     end
   end
+  `endif
 
 endmodule

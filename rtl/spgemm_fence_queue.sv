@@ -107,12 +107,23 @@ module spgemm_fence_queue #(
   assign pop = (count != '0) & (skip_apply | (window_valid & (head_segment < window_segment)));
 
   // the fill unit's fence must agree with the descriptor
+  `ifndef SYNTHESIS
+  // Simulation only: the checks start once this unit's reset has acted. A
+  // gate-level run of the engine starts its registers at random values, and the
+  // registered reset tree can release this unit's reset before any reset has
+  // reached its state.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n && push) begin
+    if (checks_armed && rst_n && push) begin
       assert (fence_read_data[20] == flight_last[3]) else $error("fence last-segment bit disagrees with the fiber length");
       assert (flight_last[3] || (fence_read_data[19:16] == 4'd15)) else $error("fence of an inner segment is not full");
     end
   end
+  `endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

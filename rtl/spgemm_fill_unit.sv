@@ -320,8 +320,18 @@ module spgemm_fill_unit (
 
   // fill timing: word 0 of a beat is presented in the cycle the beat sits in the port register and word 1 in
   // the next, so they enter the bank's input register one and two edges after the port register
+  `ifndef SYNTHESIS
+  // Simulation only: the checks start once this unit's reset has acted. A
+  // gate-level run of the engine starts its registers at random values, and the
+  // registered reset tree can release this unit's reset before any reset has
+  // reached its state.
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(beat_valid && second_valid)) else $error("fill unit: two beats of one operand in consecutive cycles");
       if (first_write) begin
         assert (bank_write_enable && !bank_write_address[0] && bank_write_data == beat_data[127:0]) else $error("fill unit: word 0 not presented with its beat");
@@ -334,5 +344,6 @@ module spgemm_fill_unit (
       end
     end
   end
+  `endif
 
 endmodule

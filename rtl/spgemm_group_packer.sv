@@ -39,12 +39,23 @@ module spgemm_group_packer #(
   assign match_ready = ready & ~flush_pending;
   assign accept = match_valid & match_ready;
 
+  `ifndef SYNTHESIS
+  // Simulation only: the checks start once this unit's reset has acted. A
+  // gate-level run of the engine starts its registers at random values, and the
+  // registered reset tree can release this unit's reset before any reset has
+  // reached its state.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (accept) begin
+    if (checks_armed && rst_n && accept) begin
       assert (match_count <= 3'(W)) else $error("match count above the lane count");
       assert (match_count != 3'd0 || match_pair_end) else $error("empty transfer without pair end");
     end
   end
+  `endif
 
   // Match m of a pair goes to lane m mod W, so the transfer is rotated by the
   // number of matches already held for the open group. Lanes below fill

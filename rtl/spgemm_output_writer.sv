@@ -148,13 +148,24 @@ module spgemm_output_writer (
   assign word_error = read_valid[3] && read_error[3];
   assign held       = bank_full != 2'b00 || read_valid != 3'b000;
 
+  `ifndef SYNTHESIS
+  // Simulation only: the checks start once this unit's reset has acted. A
+  // gate-level run of the engine starts its registers at random values, and the
+  // registered reset tree can release this unit's reset before any reset has
+  // reached its state.
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!result_valid || filling) else $error("output writer: result with no load computing");
       assert (!write_valid || result_index == {written_row, written_col}) else $error("output writer: result out of pair order");
       assert (!start || (!filling && bank_free)) else $error("output writer: start without a free result bank");
       assert (!request || accept) else $error("output writer: request with no full result bank");
     end
   end
+  `endif
 
 endmodule

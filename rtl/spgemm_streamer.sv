@@ -368,11 +368,22 @@ module spgemm_streamer #(
     end
   end
 
+  `ifndef SYNTHESIS
+  // Simulation only: the checks start once this unit's reset has acted. A
+  // gate-level run of the engine starts its registers at random values, and the
+  // registered reset tree can release this unit's reset before any reset has
+  // reached its state.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n && window_valid) begin
+    if (checks_armed && rst_n && window_valid) begin
       assert (!head_stale) else $error("marked word at the buffer head behind a valid window");
     end
   end
+  `endif
 
   always_comb begin
     head_after_pop   = wrap(head + 3'd1);

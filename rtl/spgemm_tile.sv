@@ -592,8 +592,18 @@ module spgemm_tile #(
     end
   end
 
+  `ifndef SYNTHESIS
+  // Simulation only: the checks start once this unit's reset has acted. A
+  // gate-level run of the engine starts its registers at random values, and the
+  // registered reset tree can release this unit's reset before any reset has
+  // reached its state.
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && reset_n) begin
       assert (!open || ((!loading || completing) && !set_loaded[!load_set] && !compute_owns[!load_set])) else $error("tile: load opened without a free fiber set");
       assert (!(loading && set_loaded[!compute_set] && !taken && !take)) else $error("tile: load open while the waiting load's descriptors are not taken");
       assert (!(data_beat && !beat_first) || loading) else $error("tile: beat with no open load");
@@ -602,5 +612,6 @@ module spgemm_tile #(
       assert (!(a_fence_write_enable && compute_owns[a_fence_write_set]) && !(b_fence_write_enable && compute_owns[b_fence_write_set])) else $error("tile: fence write into the computing set");
     end
   end
+  `endif
 
 endmodule

@@ -44,6 +44,31 @@ output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
+# the one revision of the input budget, from the first flat run (flat-1)
+[[timing.port]]
+name = "fib_data*"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "fib_pair_valid*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "fib_close"
+modes = ["func"]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

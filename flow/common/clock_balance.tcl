@@ -47,6 +47,14 @@ proc sink_arrival {iterm} {
     if {[dict exists $::clock_blocks $master]} {
       set arrival [expr {$arrival + [dict get $::clock_blocks $master]}]
     }
+    # a sink that is to be clocked later than the rest counts as that much
+    # earlier, so that its branch gets the extra delay
+    foreach {pattern extra} $::clock_late_sinks {
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        set arrival [expr {$arrival - $extra}]
+        break
+      }
+    }
     dict set ::clock_arrivals $name $arrival
   }
   return [dict get $::clock_arrivals $name]
@@ -152,6 +160,13 @@ proc clock_spread {root} {
 set ::clock_delay_cell BUFx2_ASAP7_75t_L
 set ::clock_delay_count 0
 set ::clock_blocks [expr {[info exists ::env(SPGEMM_CLOCK_BLOCKS)] ? $::env(SPGEMM_CLOCK_BLOCKS) : {}}]
+# pairs of an instance pattern and the delay (ps) by which those sinks are
+# to follow the others
+set ::clock_late_sinks [expr {[info exists ::env(SPGEMM_CLOCK_LATE_SINKS)] ? $::env(SPGEMM_CLOCK_LATE_SINKS) : {}}]
+# Each sink is delayed by whole steps taken on the high side, so it lands up
+# to one step below the target. An offset of half a step centres the sinks
+# on the target instead.
+set target_offset [expr {[info exists ::env(SPGEMM_CLOCK_TARGET_OFFSET)] ? $::env(SPGEMM_CLOCK_TARGET_OFFSET) : 0}]
 set block [ord::get_db_block]
 
 # The RTL's clock gates are the smallest ICG, and at the engine one of them
@@ -213,6 +228,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set first [expr {$first eq "" ? $earliest : min($first, $earliest)}]
   }
   if {$target - $first < 25} break
+  set target [expr {$target + ($pass == 1 ? $target_offset : 0)}]
   foreach clock_port $::env(SPGEMM_CLOCK_PORTS) {
     set before $::clock_delay_count
     balance_branch [[$block findBTerm $clock_port] getNet] $target $::env(SPGEMM_CLOCK_DELAY_STEP)

@@ -30,6 +30,11 @@ export PDN_TCL = $(SPGEMM_FLOW)/engine/pdn.tcl
 # report's drop analysis
 export PRE_FINAL_REPORT_TCL = $(SPGEMM_FLOW)/engine/final_report.tcl
 
+# Hold at the fast corner missed by 20.3 ps at sign-off on 265 input
+# registers after repair with a 20 ps margin (final-engine-6); the top's
+# paths have setup to spare, so its margin is wider.
+export HOLD_SLACK_MARGIN = 40
+
 # routing: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -56,6 +61,17 @@ export SPGEMM_CLOCK_BLOCKS = spgemm_tile $(or $(SPGEMM_TILE_LATENCY),0)
 export SPGEMM_CLOCK_TRUNK = $(SPGEMM_FLOW)/engine/clock_trunk.tcl
 export SPGEMM_CLOCK_TRUNK_BLOCK = spgemm_tile
 export SPGEMM_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+# The balancing leaves each sink up to one step below its target; half a
+# step above it centres the top's registers on the tiles' mean. At
+# final-engine-6 the top's registers started 102.4 ps before the latest
+# tile register, against a limit of 100 (flat-1).
+export SPGEMM_CLOCK_TARGET_OFFSET = 12
+# s_axis_fiber_tready is registered from a 32-way select by tdest and tuser,
+# which arrive 450 ps after the port registers' mean clock; its register
+# was clocked about 100 ps before that mean and missed setup by 20.7 ps at
+# sign-off (final-engine-6). Its clock follows the others by two steps; its
+# output kept 160 ps of setup slack against the neighbours (flat-1).
+export SPGEMM_CLOCK_LATE_SINKS = u_distributor.s_axis_fiber_tready* 48
 # clock gates that the tree builder copies get their own enable logic
 export SPGEMM_GATE_ENABLE_DISTANCE = 50
 

@@ -53,8 +53,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
   -starts_with $first_strap
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+# M8 and M9 are thin for top layers (about 0.4 ohm a square at sign-off),
+# and each rail is fed at one point every 50 um, so the mesh's spreading
+# resistance set most of the top's drop: with 1.6 um straps every 25 um the
+# engine read 6.0% against 2.25% (final-engine-6). Straps of 1.8 um, just
+# under the width from which the kit asks two cuts a via and within the
+# 2 um maximum, every 10 um per rail lower the mesh's resistance per square
+# from 6.3 to 2.2 ohm, and give the M7 straps a feed every 10 um.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.2 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.2 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
