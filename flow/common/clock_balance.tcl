@@ -242,3 +242,66 @@ foreach clock_port $::env(SPGEMM_CLOCK_PORTS) {
   lassign [clock_spread [[$block findBTerm $clock_port] getNet]] count earliest latest
   utl::info FLW 954 "$clock_port balanced: $count sinks from [format %.1f $earliest] to [format %.1f $latest] ps."
 }
+
+# A chain that the legalizer moved away from its sink, or a leaf far from one
+# of its sinks, drives that sink through a long wire: at final-engine-6 two
+# registers at the west end of the band had 124.1 ps of clock slew at TT,
+# against 60. Where a sink's slew at the slow corner exceeds
+# SPGEMM_CLOCK_SINK_SLEW (ps), its buffer takes the next size up, until the
+# slew is met or the largest size is reached.
+proc clock_sink_slew {pin_name} {
+  return [get_property [sta::find_pin $pin_name] slew_max]
+}
+
+if {[info exists ::env(SPGEMM_CLOCK_SINK_SLEW)]} {
+  set limit $::env(SPGEMM_CLOCK_SINK_SLEW)
+  # the next size up of each buffer and clock gate that the balancing uses
+  set next_size [dict create BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+    BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
+  set resized 0
+  set left {}
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    foreach clock_port $::env(SPGEMM_CLOCK_PORTS) {
+      set pending [list [[$block findBTerm $clock_port] getNet]]
+      while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach sink [clock_sinks $net] {
+          set slew [clock_sink_slew [sink_name $sink]]
+          if {$slew > $limit} {
+            lappend over [list $sink $net $slew]
+          }
+        }
+        foreach child [clock_children $net] {
+          lappend pending [lindex $child 1]
+        }
+      }
+    }
+    if {[llength $over] == 0} break
+    set left {}
+    set changed 0
+    set seen [dict create]
+    foreach item $over {
+      lassign $item sink net slew
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [dict exists $seen [[$driver getInst] getName]]} continue
+      if {$driver eq "NULL" || ![dict exists $next_size [[[$driver getInst] getMaster] getName]]} {
+        lappend left "[sink_name $sink] [format %.1f $slew]"
+        continue
+      }
+      set size [dict get $next_size [[[$driver getInst] getMaster] getName]]
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $size]
+      dict set seen [[$driver getInst] getName] 1
+      incr resized
+      incr changed
+    }
+    if {$changed == 0} break
+  }
+  utl::info FLW 957 "Clock sink slew over $limit ps: $resized buffers resized, [llength $left] sinks left over."
+  foreach item $left {
+    utl::warn FLW 958 "Clock sink slew left over the limit: $item ps."
+  }
+}

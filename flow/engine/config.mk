@@ -35,6 +35,17 @@ export PRE_FINAL_REPORT_TCL = $(SPGEMM_FLOW)/engine/final_report.tcl
 # paths have setup to spare, so its margin is wider.
 export HOLD_SLACK_MARGIN = 40
 
+# After detailed routing, the hook times the routed engine with extracted
+# parasitics and repairs what still misses: hold under this margin, and any
+# setup miss (flow/common/eco_route.tcl).
+export POST_DETAIL_ROUTE_TCL = $(SPGEMM_FLOW)/common/eco_route.tcl
+export SPGEMM_ECO_HOLD_MARGIN = 15
+
+# Slew on 18 to 34 signal pins a corner was over sign-off's 0.32 ns after
+# routing, worst 0.353 ns on a scan input (final-engine-6): repair leaves
+# 20% below the limit for the routed wires' detours.
+export SLEW_MARGIN = 20
+
 # routing: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -72,6 +83,10 @@ export SPGEMM_CLOCK_TARGET_OFFSET = 12
 # sign-off (final-engine-6). Its clock follows the others by two steps; its
 # output kept 160 ps of setup slack against the neighbours (flat-1).
 export SPGEMM_CLOCK_LATE_SINKS = u_distributor.s_axis_fiber_tready* 48
+# Two registers at the west end of the band had 124.1 ps of clock slew at
+# TT against 60 (final-engine-6); sinks over 60 ps at the slow corner get a
+# stronger buffer or gate (flow/common/clock_balance.tcl).
+export SPGEMM_CLOCK_SINK_SLEW = 60
 # clock gates that the tree builder copies get their own enable logic
 export SPGEMM_GATE_ENABLE_DISTANCE = 50
 
