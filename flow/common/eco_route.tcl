@@ -3,9 +3,10 @@
 # it after the tree and with parasitics extracted from the routed wires, at
 # both corners. Where hold misses the margin, or setup misses, the timing
 # repair runs once more, with every cell that was already placed locked, so
-# that only the cells it adds or resizes move; the wires of the nets whose
-# pins changed are destroyed and routed again. The database before the ECO
-# stays beside the result as 5_2_route_before_eco.odb.
+# that only the cells it adds or resizes move; then the signal wires are
+# destroyed and routed again along the guides of the incremental global
+# route. The database before the ECO stays beside the result as
+# 5_2_route_before_eco.odb.
 #
 # SPGEMM_ECO_HOLD_MARGIN (ps) turns the stage on.
 
@@ -78,38 +79,26 @@ proc eco_route {} {
     $inst setPlacementStatus PLACED
   }
 
-  # The nets of every added or resized cell lose their wires. The repair
-  # already removes the wires of the nets it changes; this catches any that
-  # keep them.
+  # Every signal net loses its wires and is routed again along the updated
+  # guides. Routing only the changed nets on the routed tile left 3,961 nets
+  # with broken connections in the router's check and crashed it. The
+  # other nets keep their global routes.
   set changed 0
-  set nets [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
     incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[$net getSigType] in {POWER GROUND}} continue
-      dict set nets [$net getName] $net
-    }
   }
   set destroyed 0
-  dict for {name net} $nets {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-  }
-  utl::info FLW 963 "ECO: $changed cells added or resized, $destroyed wires removed here, $unrouted nets to route."
+  utl::info FLW 963 "ECO: $changed cells added or resized; wires of $destroyed nets removed, to be routed again."
   global_route -end_incremental
   detailed_route {*}$::all_args
 
