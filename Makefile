@@ -133,6 +133,13 @@ route-engine: grt-engine
 final-engine: route-engine
 	$(ENGINE) finish
 
+# The legalization that final-engine-7 needed after its route stage, whose
+# ECO had locked the cells it resized (the ECO now moves them itself): run
+# between the route stage and the filler step, as that run did.
+.PHONY: legalize-engine
+legalize-engine:
+	$(ENGINE) run RUN_SCRIPT=$(abspath flow/common/eco_legalize.tcl) RUN_LOG_NAME_STEM=5_2_legalize
+
 timing-engine: place-engine
 	$(ENGINE) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing \
 	  TIMING_ODB=$(abspath $(ENGINE_RESULTS)/3_place.odb) \

@@ -239,6 +239,18 @@ stage. Figures that rest on the typical-only SRAM views are estimates.
      - 0 router markers; DRC passes at sign-off on 483 of 2,415 windows
      - die 687.6 x 343.8 um, 36,508 top cells (3,666 um2, 8.7% of the
        free area)
+   * - ``final-tile-5``
+     - 93bbd9b, from an empty build folder at 8 threads, with the revised
+       port budgets (``fib_data`` 700, ``fib_pair_valid`` 600, ``fib_close``
+       540 ps)
+     - GDS
+     - +4.6 in the flow's report, +16.4 at sign-off
+     - 0
+     - +7.4 ps at FF (sign-off)
+     - 0 (18.8% of resources)
+     - 0 router markers; DRC and LVS pass at sign-off
+     - die 161.1 x 149.0 um, 44,858 placed cells, 56.8% of the core;
+       whole ``signoff run``: 26 checks pass, ``ir`` open
 
 Width
 -----
@@ -793,3 +805,41 @@ budget record (``make port-budget``) finds three tile inputs over their
 563.1 ps and ``fib_close`` at 502.1 ps; every output and the other inputs
 are within budget. The reports and both records are in runs/flat/.
 
+
+Both levels with the revised port budget
+----------------------------------------
+
+The one revision of the tile's port budget that the requirements allow was
+made from the first record of ``flat-1``: ``fib_data`` 700 ps,
+``fib_pair_valid`` 600 ps and ``fib_close`` 540 ps (the other inputs stay
+at 450 ps, the outputs at 750 ps of output delay), with the engine's
+matching entries in the tile's sign-off configuration. Both levels were
+then built again from an empty build folder on a new machine (a run
+``final-tile-4`` had been started on the previous machine, which was
+replaced before it ended).
+
+The tile (``final-tile-5``, 93bbd9b, 8 threads) took 56 minutes from
+synthesis to GDS, 37 of them in detailed routing (the tree and global
+routing steps ran a second time, since the balancing script was edited
+during the run for the engine only; the second tree's database has the same
+checksum as the first). Its tree spans 282.0 to
+322.7 ps at the tree stage, as in ``final-tile-3``; global routing had no
+overflow (18.8% of resources), a worst setup slack of +0.2 ps (the revised
+``fib_data`` budget now binds, at ``beat_data``) and 118 hold buffers.
+Detailed routing converged in eight passes::
+
+    12873, 1482, 1049, 19, 3, 2, 2, 0 violations
+
+The flow's final report reads +4.6 ps of setup slack. The whole
+``signoff run`` of the tile on this GDS (32 minutes at ``-j 3``, with
+``--record``) ended::
+
+    SIGNOFF OPEN spgemm_tile (not signed off): 26 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+    setup slack  +16.4 ps (SS, fib_data[187] to beat_data[187])    hold slack  +7.4 ps (FF)
+    clock latency 265.7 ps, skew 44.4 ps, port skew 12.2 ps, clock slew 49.6 ps (SS)
+    power 74.7 mW, 44,858 placed cells, 56.8% of the core, 0 DRC violations
+    fail drop/VDD: 1.1733 % (at most 0.75), 8.21 mV at u_fence_a1.u_macro (44.713, 78.864)
+    fail drop/VSS: 1.1493 % (at most 0.75), 8.04 mV at u_fence_b1.u_macro (116.317, 78.864)
+
+Its row in runs/signoff.csv replaces that of ``final-tile-3``.

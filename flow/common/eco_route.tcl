@@ -73,6 +73,14 @@ proc eco_route {} {
   }
   repair_timing {*}$sides -skip_gate_cloning -skip_pin_swap -verbose
   set_dont_use $delay_cells
+  # A resized cell stays locked in place with its larger footprint, which at
+  # final-engine-7 overlapped its neighbours in 7 places: the legalization
+  # moves resized cells as well as new ones.
+  foreach inst $locked {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
 
   foreach inst $locked {
