@@ -53,8 +53,12 @@ grt-tile: cts-tile
 route-tile: grt-tile
 	$(TILE) route
 
+# The flow's GDS merge hangs on a phony target, so it would stream the GDS
+# again on every pass, and sign-off's record of the GDS it judged would no
+# longer match: the finish step runs only when the routed database is newer.
 final-tile: route-tile
-	$(TILE) finish
+	@if [ $(TILE_RESULTS)/6_final.gds -nt $(TILE_RESULTS)/5_route.odb ]; then echo "tile GDS up to date"; \
+	  else $(TILE) finish; fi
 
 timing-tile: place-tile
 	$(TILE) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing \
@@ -131,7 +135,8 @@ route-engine: grt-engine
 	$(ENGINE) route
 
 final-engine: route-engine
-	$(ENGINE) finish
+	@if [ $(ENGINE_RESULTS)/6_final.gds -nt $(ENGINE_RESULTS)/5_route.odb ]; then echo "engine GDS up to date"; \
+	  else $(ENGINE) finish; fi
 
 # The legalization that final-engine-7 needed after its route stage, whose
 # ECO had locked the cells it resized (the ECO now moves them itself): run

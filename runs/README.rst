@@ -251,6 +251,25 @@ stage. Figures that rest on the typical-only SRAM views are estimates.
      - 0 router markers; DRC and LVS pass at sign-off
      - die 161.1 x 149.0 um, 44,858 placed cells, 56.8% of the core;
        whole ``signoff run``: 26 checks pass, ``ir`` open
+   * - ``final-engine-7``
+     - e717ca1, tile views of ``final-tile-5``, 12 threads; then the
+       legalization stage of 33e2418
+     - GDS
+     - -14.4 in the flow's report, +3.9 at sign-off
+     - 0 at sign-off
+     - +15.6 ps (sign-off)
+     - 0 (11.8% of resources)
+     - 0 router markers; DRC passes at sign-off on 483 of 2,415 windows
+     - die 687.6 x 343.8 um, 25,214 top cells after the ECO
+   * - ``flat-2``
+     - 33e2418, layouts of ``final-engine-7`` and ``final-tile-5``
+     - flat timing, clock report, revised port budget record
+     - -38.3 (func, SS; 267 input endpoints)
+     - -6,512.2
+     - +9.1 ps at FF
+     - n/a
+     - n/a
+     - n/a
 
 Width
 -----
@@ -843,3 +862,149 @@ The flow's final report reads +4.6 ps of setup slack. The whole
     fail drop/VSS: 1.1493 % (at most 0.75), 8.04 mV at u_fence_b1.u_macro (116.317, 78.864)
 
 Its row in runs/signoff.csv replaces that of ``final-tile-3``.
+
+The engine (``final-engine-7``, e717ca1 with the views of ``final-tile-5``,
+12 threads) carries the changes that the first engine sign-off asked for: an
+M8/M9 mesh of 1.8 um straps every 10 um per rail against the 6% drop, the
+clock target half a step higher against the 102.4 ps skew, the registered
+``tready`` clocked two steps later, a hold margin of 40 ps, a 20% slew
+margin in repair, a stronger driver for any clock sink over 60 ps of slew
+at SS, and an ECO stage after detailed routing. Synthesis to global routing
+took 16 minutes. The balancing put the sinks of ``clk`` between 558.0 and
+605.5 ps and those of ``s_axil_aclk`` between 570.6 and 592.0 ps, reading
+clock wires as M5; no clock sink exceeded 60 ps of slew in that estimate.
+Global routing had no overflow (11.8% of resources) and repair added 570
+hold buffers; its worst setup slack was -34.8 ps (TNS -89.2 ps), on the
+registered ``tready``. Detailed routing converged in eight passes::
+
+    7871, 1079, 774, 88, 16, 4, 4, 0 violations
+
+The ECO stage (``flow/common/eco_route.tcl``) extracted the routed wires and
+timed both corners::
+
+    [INFO FLW-0961] ECO before: setup -58.0 ps (slow) 159.1 ps (fast), hold 43.3 ps (slow) 10.8 ps (fast).
+    [INFO FLW-0963] ECO: 357 cells added or resized; wires of 24267 nets removed, to be routed again.
+    [INFO FLW-0961] ECO after: setup -2.6 ps (slow) 159.3 ps (fast), hold 41.1 ps (slow) 16.8 ps (fast).
+
+With extracted wires, 217 input paths from ``s_axis_fiber_tdata`` into the
+distributor's ``in_data`` registers missed setup by up to 58.0 ps, which the
+global-routing estimate had not shown. Each of them carries five HB4 delay
+cells from the hold repair, about 80 ps each at SS, and its hold slack at FF
+with extracted wires is +129.9 ps, so two would have done: the repair at the
+tree and at global routing read these paths' hold well below what the
+routed wires give. The cause of that gap is not settled. The ECO's repair
+resized 425 cells (346 of them to a faster threshold voltage, 79 up in
+size) and added 2 buffers and 4 hold buffers, and every signal net was
+routed again along the updated global routes, in nine passes::
+
+    7925, 1157, 892, 102, 41, 14, 2, 2, 0 violations
+
+The stage had locked the cells it resized, and 7 of them overlapped their
+neighbours, so the filler step's placement check stopped. The ECO stage now
+lets resized cells move too. For this run, a scripted legalization
+(``make legalize-engine``, ``flow/common/eco_legalize.tcl``) moved 56 cells
+by at most 2.2 um. Routing only their 113 nets again crashed the router
+after reporting broken connections on nets it had not touched (as routing
+only the changed nets had on a routed tile), so every signal net was routed
+again, globally and then in detail, in eight passes::
+
+    7744, 1129, 810, 77, 17, 4, 4, 0 violations
+
+The flow's final report then read a worst setup slack of -14.4 ps (TNS
+-713.5 ps) and a drop of 2.05% in its own analysis. The route stage took 84
+minutes with the ECO, the legalization 37.
+
+The whole ``signoff run`` of the engine on this GDS (``--record``, 38
+minutes at ``-j 10``; DRC on 483 of the die's 2,415 windows of 10 um)
+passed lock, size, placement, structure, design, equivalence, parasitics,
+corners, grid, crossings, exceptions, constrained, bench, coverage, SDC,
+power, macros, routing, RTL, LVS, mutants, DRC and goals; ``slack`` and
+``electrical`` passed their every item, setup +3.9 ps at SS and hold
++15.6 ps, and failed only on their pending rows, which are removed. It
+ended::
+
+    SIGNOFF FAIL spgemm_engine (not signed off): 23 passed; failed: ir, slack, electrical; open: gatesim, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its drop check read 0.51% and 0.46% at 7.0 mW, with the tiles at no power:
+the engine's flow had passed through the tile's finish step, which streamed
+the tile's GDS again, and the tile's second sign-off run on that GDS
+(``--record -j 4``, the same 26 checks passing, the same figures) ended
+during the engine's run. The finish step of either level now runs only when
+its routed database is newer than its GDS. A second run of the engine's
+levels, power, drop, timing, slew, clock and gate-level checks on the same
+database, after the tile's run (``--only`` into a folder of its own), read::
+
+    pass  slack, electrical (every item)
+    open  clocks   port_skew/func/SS/clk: 51.0 ps (at most 50), the registered s_axis_fiber_tready
+    open  ir       drop/VDD 3.9659 % (at most 2.25), 27.8 mV at g_tile[3].u_tile
+                   drop/VSS 4.146 % (at most 2.25), 29 mV at g_tile[6].u_tile, 604.5 mW
+    open  gatesim  11 of 22 items
+    open  levels   the tile's run is OPEN
+
+The mesh took the drop from 6.02% and 6.35% to 3.97% and 4.15%; the hot
+spots are inside tiles, with 78 VSS and 98 VDD bump points. The clock slew
+of ``final-engine-6`` is met; the registered ``tready`` now has its setup
+(it passes) but lies 51.0 ps from the port registers' mean clock, 1.0 ps
+over the port skew limit, since its clock is set 48 ps after the others.
+The gate-level runs of the final netlist all pass (44 of 44); those of the
+synthesized netlist from random start seed 1 (11 runs) stop at 3 ns::
+
+    [3000] %Error: spgemm_output_writer.sv:166: Assertion failed in spgemm_engine_tb.dut.u_g_tile[5].u_tile.u_output_writer: output writer: request with no full result bank
+
+The tiles' assertion guard arms on any low reset seen at an edge; a random
+start of the top's reset registers may give one before the real reset
+arrives. That cause is not yet confirmed in the waveform. The engine's row
+that ``--record`` wrote to runs/signoff.csv carries the 7.0 mW of the first
+drop check and is not committed.
+
+The project's own checks on these netlists (``shift-7``, ``four-state-7``)
+passed: the scan shift through the tile's 4 chains and the engine's 36
+(``SCAN SHIFT PASS``), the shift check's two broken netlists failing as they
+must, the four-state simulation of both final netlists (``1 passed, 0
+failed``), and the floorplan checks of both routed databases (SLVT 6.7% of
+44,858 tile cells and 6.4% of 25,214 engine cells, every flop on its chain).
+
+Flat timing (``flat-2``) ran in both modes at both corners. Func at FF and
+shift at both corners pass; func at SS reads::
+
+    setup -38.3 ps, 267 endpoints: the registered s_axis_fiber_tready (-38.3) and
+      the distributor's in_data registers from s_axis_fiber_tdata (-37.8 and less)
+    hold +33.0 ps
+    ports against the neighbours' registers at 595 ps: setup -54.6 ps (tready), hold -27.9 ps
+      on m_axis_result_tdata outputs
+
+Flat timing counts the port delays from the mean clock arrival of all
+65,901 register pins of both levels (539.6 ps at SS), while the engine's
+own sign-off counts them from its 3,645 registers (502.4 ps), where the same
+paths pass with +3.9 ps; the 37 ps between the two references is the flat
+miss on the input paths. The clock report gives, at SS::
+
+    PASS latency, clock pin to every sink                571.8 ps, limit 595 ps, 66010 sinks
+    FAIL skew over all sinks of both levels              113.4 ps, limit 100 ps, 458.4 to 571.8
+    FAIL engine clock pin to each tile clock pin         307.6 ps, limit 270 ps, g_tile[3].u_tile
+    PASS spread of the eight tile clock pins              13.9 ps, limit 15 ps
+    PASS tile clock pin to every sink of that tile       264.2 ps, limit 270 ps, g_tile[3].u_tile
+    FAIL skew inside each tile                            44.4 ps, limit 40 ps, g_tile[4].u_tile
+
+The top's own registers now start at 458.4 ps (466.2 in ``flat-1``), so the
+half-step offset did not close the skew over both levels; it grew from
+102.4 to 113.4 ps. The last three lines are the plan's budgets.
+
+The port budget record after the one revision (``make port-budget
+PORT_BUDGET_RECORD=revised``) finds, against the revised budgets::
+
+    fib_close       late 576.0 ps at SS against 540   (36.0 over; 502.1 against 450 in flat-1)
+    fib_data        late 670.9 ps against 700 (met; 670.0 against 450 in flat-1), early -5.9 ps at SS against 0
+    fib_pair_valid  late 588.3 ps against 600 (met; 563.1 against 450 in flat-1)
+    fib_valid       early -15.0 ps at FF against 0
+    fib_rows        early -3.9 ps at FF against 0
+
+and every output and the other inputs within budget. Both records are in
+runs/flat/.
+
+Where the ECO's legalization needed a second full detailed route, the route
+stage of the next engine run needs none: the ECO stage now lets the cells it
+resizes move. The over-repair of hold on the input paths, the tready
+register's clock offset (48 ps; a smaller one is to be tried against both
+its setup and the port skew limit), the drop inside the tiles and the assertion guard
+under a random start are the next items.

@@ -27,15 +27,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+source [file join [file dirname [info script]] signal_wires.tcl]
+set destroyed [destroy_signal_wires $block]
 utl::info FLW 964 "Legalization: $moved cells moved; wires of $destroyed nets removed, to be routed again."
 
 set_propagated_clock [all_clocks]

@@ -97,15 +97,8 @@ proc eco_route {} {
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
     incr changed
   }
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
+  source [file join [file dirname [info script]] signal_wires.tcl]
+  set destroyed [destroy_signal_wires $block]
   utl::info FLW 963 "ECO: $changed cells added or resized; wires of $destroyed nets removed, to be routed again."
   global_route -end_incremental
   detailed_route {*}$::all_args
