@@ -75,3 +75,9 @@ min = 950
 figure = "lane_efficiency_permille"
 value = "bench_products_per_kcycle / (8 * bench_intersection_width)"
 min = 800
+
+# outline frozen at RTL freeze: eight tiles of the frozen outline in two rows
+# of four, 2:1, channels at most 12 um, the band between the rows
+[[goal]]
+figure = "die_area_um2"
+max = 236390

@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram7_256x32 = 2.0
 macro_mw.fakeram7_64x21 = 0.5
+
+# outline frozen at RTL freeze: 52% starting utilization of cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 24010
