@@ -369,13 +369,21 @@ module spgemm_streamer #(
   end
 
   `ifndef SYNTHESIS
-  // Simulation only: the checks start once this unit's reset has acted. A
-  // gate-level run of the engine starts its registers at random values, and the
-  // registered reset tree can release this unit's reset before any reset has
-  // reached its state.
-  logic checks_armed = 1'b0;
+  // Simulation only: the checks start after four consecutive cycles of reset,
+  // the shortest reset that a tile gets. A gate-level run of the engine starts
+  // every register at random, so the reset registers can present a shorter low
+  // run ahead of the real reset while the logic around this unit is still at
+  // random values.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst_n) checks_armed <= 1'b1;
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      checks_armed <= 1'b1;
+    end
   end
 
   always @(posedge clk) begin
