@@ -25,7 +25,7 @@ def stripes(path):
         figures = {}
         for name, value in re.findall(r"-(\w+) (\S+)", options):
             value = variables.get(value[1:]) if value.startswith("$") else value
-            if value is not None:
+            if value is not None and re.fullmatch(r"[\d.]+", value):
                 figures[name] = nm(value)
         layers[layer] = figures
     return layers

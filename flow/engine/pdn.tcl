@@ -8,12 +8,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Every tile sees its M7 straps at the same local x, with the tile's centre
 # line midway between a VSS strap and the VDD strap east of it. The tile's
 # own drop analysis is fed at exactly these landings, so they must not move
-# from one tile to the next.
+# from one tile to the next. The solver draws a tile's current at its centre
+# line on every M6 pin, so each rail's pair of straps closes in on that line:
+# 5.2 mV of the engine's drop lay in the M6 pins with the pair 5.4 um apart.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strap_width 0.544
-set strap_spacing 4.856
-set strap_pitch 10.8
+set strap_width 1.0
+set strap_spacing 0.3
+set strap_pitch 5.4
 set period [expr {round($strap_pitch * $dbu)}]
 
 set tiles {}
@@ -33,13 +35,10 @@ set tile_width [[[lindex $tiles 0] getMaster] getWidth]
 set ground_x [expr {$west + $tile_width / 2 - $step / 2}]
 set offset [expr {($ground_x - [[$block getCoreArea] xMin]) % $period}]
 
-# pdngen lays no strap before the offset. Starting with whichever rail comes
-# first from the core's edge keeps a landing near the west column's edge from
-# being left out there alone.
-set first_strap GROUND
-if {$offset >= $step} {
-  set offset [expr {$offset - $step}]
-  set first_strap POWER
+# pdngen lays no strap before the offset, so a power strap west of the
+# first ground strap would be lost.
+if {$offset + $step >= $period} {
+  utl::error FLW 952 "The first M7 power strap would fall before the grid's offset."
 }
 set strap_offset [expr {$offset / double($dbu)}]
 
@@ -52,16 +51,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
-  -starts_with $first_strap
+  -starts_with GROUND
 # M8 and M9 are thin for top layers (about 0.4 ohm a square at sign-off),
 # and each rail is fed at one point every 50 um, so the mesh's spreading
-# resistance set most of the top's drop: with 1.6 um straps every 25 um the
-# engine read 6.0% against 2.25% (final-engine-6). Straps of 1.8 um, just
-# under the width from which the kit asks two cuts a via and within the
-# 2 um maximum, every 10 um per rail lower the mesh's resistance per square
-# from 6.3 to 2.2 ohm, and give the M7 straps a feed every 10 um.
-add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.2 -pitch 10.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.2 -pitch 10.0 -offset 5.0
+# resistance sets most of the top's drop. The kit asks 1 um of spacing
+# beside straps of 1 um or more, and two cuts a via from 1.805 um. Straps of
+# 1.5 um every 5 um per rail cover 60% of each layer.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
