@@ -42,6 +42,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # balancing, in steps of one BUFx2 at the slow corner taken on the high side.
 export SPGEMM_CLOCK_BALANCE = $(SPGEMM_FLOW)/common/clock_balance.tcl
 export SPGEMM_CLOCK_DELAY_STEP = 24
+# layer whose resistance stands for the clock wires while the tree is balanced
+export SPGEMM_CLOCK_WIRE_LAYER ?= M5
 
 # The RTL's ICGx1 drove the longer gated branches with up to 170 ps of slew,
 # so the clock gates become ICGx4 ahead of the balancing.

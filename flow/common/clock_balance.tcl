@@ -229,6 +229,15 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   if {$target - $first < 25} break
   set target [expr {$target + ($pass == 1 ? $target_offset : 0)}]
+  # With a target below the latest sink, a second pass aims at the first
+  # pass's target again, rather than at the latest sink.
+  if {$target_offset < 0} {
+    if {$pass == 1} {
+      set first_target $target
+    } else {
+      set target $first_target
+    }
+  }
   foreach clock_port $::env(SPGEMM_CLOCK_PORTS) {
     set before $::clock_delay_count
     balance_branch [[$block findBTerm $clock_port] getNet] $target $::env(SPGEMM_CLOCK_DELAY_STEP)

@@ -80,13 +80,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SPGEMM_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(SPGEMM_CLOCK_WIRE_LAYER)
 
 source $::env(SPGEMM_CLOCK_BALANCE)
 if {[info exists ::env(SPGEMM_GATE_ENABLE_DISTANCE)]} {
   source [file join [file dirname $::env(POST_CTS_TCL)] gate_enable.tcl]
 }
 estimate_parasitics -placement
+if {[info exists ::env(SPGEMM_BLOCK_BUDGET)]} {
+  source $::env(SPGEMM_BLOCK_BUDGET)
+}
 
 # Every SRAM input needs about 50 ps of hold at FF. The platform bars the
 # HB delay cells, so a BUFx2 chain of five stood in front of each pin and
