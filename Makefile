@@ -280,8 +280,11 @@ flat-timing: flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow 
 flat-clocks: flat-clocks-func-slow flat-clocks-func-fast
 port-budget: port-budget-func-slow port-budget-func-fast
 
+# the fast corner scales the neighbours' latency by the clock reports
+flat-timing-func-fast: flat-clocks-func-slow flat-clocks-func-fast
 flat-timing-%:
 	$(FLAT) RUN_SCRIPT=$(abspath scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=timing_$* $(FLAT_INPUTS) \
+	  FLAT_CLOCK_REPORTS="$(abspath $(FLAT_WORK))/clocks_func-slow.rpt $(abspath $(FLAT_WORK))/clocks_func-fast.rpt" \
 	  FLAT_REPORT=$(abspath $(FLAT_WORK))/timing_$*.rpt
 
 flat-clocks-%:
@@ -291,3 +294,6 @@ flat-clocks-%:
 port-budget-%:
 	$(FLAT) RUN_SCRIPT=$(abspath scripts/port_budget.tcl) RUN_LOG_NAME_STEM=port_budget_$(PORT_BUDGET_RECORD)_$* \
 	  $(FLAT_INPUTS) FLAT_REPORT=$(abspath $(FLAT_WORK))/port_budget_$(PORT_BUDGET_RECORD)_$*.csv
+
+# hand-off views and their checks
+include flow/handoff/handoff.mk

@@ -6,11 +6,22 @@ check() {
   shift
   local log=$CHECK_DIR/$name.log
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
+  local status=0
+  "$@" >"$log" 2>&1 || status=1
+  if [ "$status" -eq 0 ]; then
     echo "PASS  $name  ($((SECONDS - start)) s)" > "$CHECK_DIR/$name.result"
   else
     echo "FAIL  $name  ($((SECONDS - start)) s), see $log" > "$CHECK_DIR/$name.result"
   fi
+  cat "$CHECK_DIR/$name.result"
+  return "$status"
+}
+
+# a check that a failed one before it keeps from running
+not_run() {
+  local name=$1
+  echo "not run: $2" > "$CHECK_DIR/$name.log"
+  echo "FAIL  $name  (not run: $2), see $CHECK_DIR/$name.log" > "$CHECK_DIR/$name.result"
   cat "$CHECK_DIR/$name.result"
 }
 

@@ -80,12 +80,35 @@ puts $report "\nworst hold paths\n[full_paths min 3]"
 # slow corner. Every port delay of the SDC is repeated against a virtual copy
 # of its clock at that latency, so that an engine tree faster or slower than
 # the neighbours shows as a port miss, which the reference at the mean
-# arrival hides. No figure is given for the fast corner.
+# arrival hides. At the fast corner the figure is scaled by the mean latency
+# of the top's clk registers at the two corners, read from the flat clock
+# reports, on the assumption that the neighbours' trees scale as the
+# engine's does.
+proc top_clock_mean {path} {
+  if {![file readable $path]} {
+    flat_fail "cannot read the clock report $path"
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^top, clk\s+\d+\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)} $text -> mean]} {
+    flat_fail "no mean latency of the top's clk registers in $path"
+  }
+  return $mean
+}
+
 set neighbour_latency ""
+set neighbour_scaling ""
 if {[info exists ::env(FLAT_NEIGHBOUR_LATENCY)] && $::env(FLAT_NEIGHBOUR_LATENCY) ne ""} {
   set neighbour_latency $::env(FLAT_NEIGHBOUR_LATENCY)
 } elseif {$flat_corner eq "slow"} {
   set neighbour_latency 595
+} elseif {[info exists ::env(FLAT_CLOCK_REPORTS)]} {
+  lassign $::env(FLAT_CLOCK_REPORTS) slow_report fast_report
+  set slow_mean [top_clock_mean $slow_report]
+  set fast_mean [top_clock_mean $fast_report]
+  set neighbour_latency [format %.1f [expr {595.0 * $fast_mean / $slow_mean}]]
+  set neighbour_scaling " (595 ps at SS scaled by the top's mean clk latency, $fast_mean ps here over $slow_mean ps at SS)"
 }
 set untimed ""
 if {$flat_mode ne "func"} {
@@ -130,7 +153,7 @@ if {$untimed ne ""} {
   }
 
   set neighbours [get_clocks neighbour_*]
-  set line "ports against the neighbours' registers at $neighbour_latency ps ($delays port delays repeated)"
+  set line "ports against the neighbours' registers at $neighbour_latency ps$neighbour_scaling ($delays port delays repeated)"
   puts $report "\n$line"
   lappend summary $line
   foreach {check side} {setup max hold min} {
