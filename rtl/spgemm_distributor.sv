@@ -80,7 +80,9 @@ module spgemm_distributor (
   logic [1:0]   credit_next [8];
   logic [15:0]  cadence_next;
   logic [4:0]   remaining_next [16];
-  logic [31:0]  blocked;
+  logic [15:0]  memory_ready;
+  logic [7:0]   tile_can_open;
+  logic         ready_if_idle;
   logic         tready_next;
   logic [1:0]   held_cycles;
 
@@ -162,24 +164,24 @@ module spgemm_distributor (
     end
   end
 
-  // ready for the next edge, per {tile, operand, first}
+  // readiness at the next edge, from registered state only
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      for (int o = 0; o < 2; o++) begin
-        blocked[4*t+2*o]   = cadence_next[2*t+o];
-        blocked[4*t+2*o+1] = cadence_next[2*t+o] | open_next[t] | (credit_next[t] == 2'd0);
-      end
+      tile_can_open[t] = ~open_next[t] & (credit_next[t] != 2'd0);
     end
   end
 
-  // The incoming beat's tdest and tuser only select a precomputed entry, which keeps the port-to-register path short.
+  assign memory_ready  = ~cadence_next;
+  assign ready_if_idle = ~stay | (memory_ready[memory] & (~in_first | tile_can_open[in_tile]));
+
+  // The arriving beat's tdest and tuser come late in the cycle, so they only
+  // select among readiness computed from registered state: the memory's
+  // cadence and, for a first beat, whether its tile can open a load.
   always_comb begin
     if (accept) begin
-      tready_next = ~blocked[{s_axis_fiber_tdest, s_axis_fiber_tuser[0], s_axis_fiber_tuser[1]}];
-    end else if (stay) begin
-      tready_next = ~blocked[{in_tile, in_operand, in_first}];
+      tready_next = memory_ready[{s_axis_fiber_tdest, s_axis_fiber_tuser[0]}] & (~s_axis_fiber_tuser[1] | tile_can_open[s_axis_fiber_tdest]);
     end else begin
-      tready_next = 1'b1;
+      tready_next = ready_if_idle;
     end
   end
 
