@@ -295,5 +295,20 @@ port-budget-%:
 	$(FLAT) RUN_SCRIPT=$(abspath scripts/port_budget.tcl) RUN_LOG_NAME_STEM=port_budget_$(PORT_BUDGET_RECORD)_$* \
 	  $(FLAT_INPUTS) FLAT_REPORT=$(abspath $(FLAT_WORK))/port_budget_$(PORT_BUDGET_RECORD)_$*.csv
 
+# the worst drop of each level split by layer along its path to a feed point
+IR_WORK = build/ir
+.PHONY: ir-layers ir-layers-fails
+ir-layers:
+	@mkdir -p $(IR_WORK)
+	$(PYTHON) scripts/ir_layers.py --ir $(SIGNOFF_TILE_OUT)/ir --rails VDD VSS --csv $(IR_WORK)/spgemm_tile.csv
+	$(PYTHON) scripts/ir_layers.py --ir $(SIGNOFF_ENGINE_OUT)/ir --rails VDD VSS --csv $(IR_WORK)/spgemm_engine.csv
+
+# The split must fail on a current file cut short.
+ir-layers-fails:
+	@mkdir -p $(IR_WORK)/cut
+	cp $(SIGNOFF_TILE_OUT)/ir/VDD.tcl $(SIGNOFF_TILE_OUT)/ir/VDD.voltage.csv $(SIGNOFF_TILE_OUT)/ir/VDD.log $(IR_WORK)/cut/
+	head -c 12000000 $(SIGNOFF_TILE_OUT)/ir/VDD.current.csv > $(IR_WORK)/cut/VDD.current.csv
+	! $(PYTHON) scripts/ir_layers.py --ir $(IR_WORK)/cut --rails VDD --odb $(SIGNOFF_TILE_OUT)/layout/final.odb
+
 # hand-off views and their checks
 include flow/handoff/handoff.mk

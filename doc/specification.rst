@@ -478,7 +478,7 @@ edge beside the ports.
 The engine is a 2:1 rectangle. Its width is four tile widths, three channels
 of at most 12 um and two edge gaps, and its height two tile heights, the band
 and two edge gaps. The tile pitch is a whole number of M7 strap periods
-(10.8 um), the largest that leaves a channel of at most 12 um, so that the
+(5.4 um), the largest that leaves a channel of at most 12 um, so that the
 engine's straps cross every tile at the same local points. With a tile
 161.082 um wide this is 172.8 um, a channel of 11.718 um. Tiles 0 to 3 form the lower row from west to east,
 unmirrored. Tiles 4 to 7 form the upper row, mirrored about X, so that every
@@ -561,27 +561,78 @@ crosses between gated and free branches only where a group starts or ends.
 Power
 -----
 
-The tile's grid uses M1 and M2 rails with M5 and M6 straps. Its supply pins
-are the M6 straps, and each SRAM's M4 supply pins are strapped with M5 over
-the macro. At the top, M7 straps land on the tiles' M6 pins and feed the
-band, with an M8 and M9 mesh above. The engine is fed from the core's bump
-array, modelled as feed points for each rail every 50 um in each direction
-on the M9 straps.
+The engine is fed from the core's bump array, modelled as one feed point for
+each rail every 50 um in each direction on the M9 straps, 98 a rail. M8 and
+M9 carry only power. M7 straps feed the band and land on the tiles' M6
+straps, which are the tiles' supply pins. Inside a tile, M5 straps reach
+down to the M1 and M2 rails and to each SRAM's M4 supply pins.
 
-The 3% static drop is shared: 0.75% inside the tile and 2.25% at the top. The
-boundary is the set of points where the top's M7 straps land on the tile's
-M6 straps, at a fixed pitch over every tile. In tile coordinates the VSS
-straps of M7 lie at 2.241 + 10.8k um and the VDD straps at 7.641 + 10.8k um,
-which gives 15 landings on each of the 28 M6 straps of a rail, 420 a rail.
-The engine's bumps are modelled where an M9 strap of a rail crosses an M8
-strap of the same rail, every other strap, so 50 um apart in both directions
-(98 points a rail). The tile's own drop analysis is
-fed only at those points, so that the drop along M6 between landings is
-counted inside the tile. The engine's drop analysis loads each tile's
-landings with the tile's full workload power, SRAM estimates included, and
-its total must equal eight tiles plus the top logic. The SRAM power is the
-estimate of the requirements: 6 mW for each 256x128, 2 mW for each 256x32
-and 0.5 mW for each 64x21 at full rate.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tile
+     - Engine
+   * - M1, M2
+     - rails of 18 nm on every row
+     - rails of 18 nm on every row
+   * - M5
+     - 0.12 um every 3.6 um a rail, and every 1.08 um over the fence
+       memories and result banks
+     - 0.12 um every 5.4 um a rail
+   * - M6
+     - 0.288 um every 5.4 um a rail, the supply pins
+     - 0.288 um every 5.4 um a rail
+   * - M7
+     -
+     - 1.0 um every 5.4 um a rail, the VSS and VDD straps 0.3 um apart
+   * - M8, M9
+     -
+     - 1.5 um every 5 um a rail
+
+The 3% static drop of each rail is shared: 0.75% inside the tile and 2.25%
+at the top. The boundary is the set of landings, where an M7 strap of the
+top crosses an M6 strap of the same rail over a tile. Every tile sees the
+M7 straps at the same local points, because the tile pitch is a whole number
+of strap periods. In tile coordinates the VSS straps of M7 are centred at
+4.291 + 5.4k um and the VDD straps at 5.591 + 5.4k um, which gives 29
+landings on each of the 28 M6 straps of a rail, 812 a rail. The tile's own
+drop analysis is fed only at those points, so the drop along M6 between
+landings is counted inside the tile. The engine's analysis loads each tile
+with the tile's full workload power, SRAM estimates included, and its total
+must equal eight tiles plus the top logic. The SRAM power is the estimate of
+the requirements: 6 mW for each 256x128, 2 mW for each 256x32 and 0.5 mW for
+each 64x21 at full rate.
+
+The grids follow from the current that each feed point and each landing
+carries, at the workload (74.7 mW a tile, 604.5 mW in all, at 0.7 V):
+
+- A feed point carries 864 mA / 98 = 8.8 mA. M8 and M9 have 0.40 ohm a
+  square at sign-off. A mesh of straps at a fraction f of each layer has
+  0.40 / f ohm a square in its own direction, and the drop around a point
+  feed grows with that resistance and with the logarithm of the feed pitch
+  over the feed's size. Straps of 1.8 um every 25 um (f = 0.14) read 6.0%,
+  and every 10 um (f = 0.36) 4.0%. Straps of 1.5 um every 5 um (f = 0.60)
+  are as dense as the kit allows, since straps of 1 um or more need 1 um of
+  spacing.
+- The solver draws each tile's current on every M6 pin at the tile's centre
+  line, 3.8 mA on each of the 28 pins of a rail. Each rail's M7 straps
+  therefore stand 0.65 um from that line, where a pair 5.4 um apart put
+  5.2 mV of drop in the M6 pins.
+- A tile draws 107 mA a rail, 0.13 mA a landing on average. The fence
+  memories draw 4.7 mA each from 5.5 x 11.2 um, through two M6 straps of a
+  rail. With landings every 10.8 um, the M6 between a landing and a fence
+  memory carried 1.5 mA over up to 5 um at 1.32 ohm/um, which was most of
+  the tile's 1.17%. Landings every 5.4 um halve that length.
+- A row that ends at a macro's halo is fed from one side only, along 18 nm
+  rails of about 28 ohm/um for M1 and M2 together. Clock buffers at such
+  ends draw 30 to 35 uA. M5 straps every 3.6 um keep that span under
+  3.6 um.
+
+Both grids were tried by building them again on the routed databases of
+``final-tile-5`` and ``final-engine-7`` and solving with sign-off's
+resistances, sources and power: the tile read 0.51% and 0.54%, the engine
+1.74% and 1.83%, a sum of 2.25% and 2.37% against 3% a rail.
 
 Scan and clock gating
 ---------------------

@@ -19,6 +19,8 @@ verdict() {
 check signoff-tile verdict signoff/spgemm_tile.toml
 check signoff-engine verdict signoff/spgemm_engine.toml
 
+check ir-layers make ir-layers
+check ir-layers-fails make ir-layers-fails
 check floorplan-tile make check-floorplan-tile-final
 check floorplan-engine make check-floorplan-engine-final
 check scan-shift-tile make scan-shift-tile
