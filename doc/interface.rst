@@ -17,7 +17,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Main clock, 1.0 GHz (10 MHz in scan shift).
+     - Main clock, 1.0 GHz (100 MHz in scan shift).
    * - ``rst_n``
      - in
      - Active-low reset, synchronous to ``clk``.

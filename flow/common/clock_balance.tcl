@@ -229,14 +229,21 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   if {$target - $first < 25} break
   set target [expr {$target + ($pass == 1 ? $target_offset : 0)}]
-  # With a target below the latest sink, a second pass aims at the first
-  # pass's target again, rather than at the latest sink.
+  # A target below the latest sink counts from the hardened blocks' sinks
+  # alone, since the top's own latest register may lie later than they do,
+  # and holds for the second pass.
   if {$target_offset < 0} {
     if {$pass == 1} {
-      set first_target $target
-    } else {
-      set target $first_target
+      set block_latest ""
+      foreach inst [$block getInsts] {
+        if {![dict exists $::clock_blocks [[$inst getMaster] getName]]} continue
+        set arrival [sink_arrival [$inst findITerm clk]]
+        set block_latest [expr {$block_latest eq "" ? $arrival : max($block_latest, $arrival)}]
+      }
+      set first_target [expr {$block_latest + $target_offset}]
+      utl::info FLW 959 "Target [format %.1f $first_target] ps, from the latest block sink at [format %.1f $block_latest] ps."
     }
+    set target $first_target
   }
   foreach clock_port $::env(SPGEMM_CLOCK_PORTS) {
     set before $::clock_delay_count

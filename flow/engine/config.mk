@@ -77,11 +77,12 @@ export SPGEMM_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 # them, the west end of the band up to 97 ps (final-engine-7). With M7's the
 # estimate stood within 10 ps on average of every unit's routed latency.
 export SPGEMM_CLOCK_WIRE_LAYER = M7
-# The balancing leaves each sink up to one step below its target. The top's
-# registers are centred 31 ps before the tiles' mean sink latency, where
-# final-engine-7's routed tree had them on average: later, the band's
-# registers would take the fiber inputs of the tiles past their budgets, and
-# earlier, the skew over both levels would pass 100 ps.
+# The balancing leaves each sink up to one step below its target, which is
+# the latest sink's latency (a tile's clock pin counting with the tile's
+# mean sink latency) less 19 ps, so the top's registers centre 31 ps before
+# the latest sink: later, the band's registers would take the tiles' fiber
+# inputs further past their budgets, and earlier, the skew over both levels
+# would pass 100 ps.
 export SPGEMM_CLOCK_TARGET_OFFSET = -19
 # fiber inputs of the tiles held to the tile's port budget (ps after its
 # mean sink latency), first match

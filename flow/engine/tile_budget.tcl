@@ -19,4 +19,4 @@ foreach inst [get_cells -filter "ref_name == $::env(SPGEMM_CLOCK_TRUNK_BLOCK)" *
     }
   }
 }
-utl::info FLW 961 "Held $held tile inputs to the port budget."
+utl::info FLW 965 "Held $held tile inputs to the port budget."
