@@ -72,22 +72,11 @@ export SPGEMM_CLOCK_BLOCKS = spgemm_tile $(or $(SPGEMM_TILE_LATENCY),0)
 export SPGEMM_CLOCK_TRUNK = $(SPGEMM_FLOW)/engine/clock_trunk.tcl
 export SPGEMM_CLOCK_TRUNK_BLOCK = spgemm_tile
 export SPGEMM_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
-# Above the tiles the clock is routed on M7, and with M5's resistance the
-# balancing saw the top's registers 48 ps later on average than routing gave
-# them, the west end of the band up to 97 ps (final-engine-7). With M7's the
-# estimate stood within 10 ps on average of every unit's routed latency.
-export SPGEMM_CLOCK_WIRE_LAYER = M7
-# The balancing leaves each sink up to one step below its target, which is
-# the latest sink's latency (a tile's clock pin counting with the tile's
-# mean sink latency) less 19 ps, so the top's registers centre 31 ps before
-# the latest sink: later, the band's registers would take the tiles' fiber
-# inputs further past their budgets, and earlier, the skew over both levels
-# would pass 100 ps.
-export SPGEMM_CLOCK_TARGET_OFFSET = -19
-# fiber inputs of the tiles held to the tile's port budget (ps after its
-# mean sink latency), first match
-export SPGEMM_BLOCK_BUDGET = $(SPGEMM_FLOW)/engine/tile_budget.tcl
-export SPGEMM_TILE_INPUT_BUDGETS = fib_data* 700 fib_pair_valid* 600 fib_close 540 fib_* 450 res_request 450
+# The balancing leaves each sink up to one step below its target. Half a
+# step above the latest sink centres the top's registers on the tiles'
+# mean. At final-engine-6 the top's registers started 102.4 ps before the
+# latest tile register, against a limit of 100 (flat-1).
+export SPGEMM_CLOCK_TARGET_OFFSET = 12
 # Two registers at the west end of the band had 124.1 ps of clock slew at
 # TT against 60 (final-engine-6); sinks over 60 ps at the slow corner get a
 # stronger buffer or gate (flow/common/clock_balance.tcl).
@@ -99,5 +88,4 @@ export SPGEMM_GATE_ENABLE_DISTANCE = 50
 SPGEMM_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)
 $(SPGEMM_RESULTS)/2_1_floorplan.odb: $(SPGEMM_ENGINE_SIZE) $(POST_FLOORPLAN_TCL) $(FOOTPRINT_TCL)
 $(SPGEMM_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(SPGEMM_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SPGEMM_CLOCK_BALANCE) $(SPGEMM_CLOCK_TRUNK) $(SPGEMM_SDC) \
-  $(SPGEMM_BLOCK_BUDGET)
+$(SPGEMM_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SPGEMM_CLOCK_BALANCE) $(SPGEMM_CLOCK_TRUNK) $(SPGEMM_SDC)
