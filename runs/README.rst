@@ -1008,3 +1008,85 @@ resizes move. The over-repair of hold on the input paths, the tready
 register's clock offset (48 ps; a smaller one is to be tried against both
 its setup and the port skew limit), the drop inside the tiles and the assertion guard
 under a random start are the next items.
+
+Drop, clock estimate and tready
+-------------------------------
+
+The decomposition of the drop (``make ir-layers``, scripts/ir_layers.py)
+rebuilds sign-off's worst drop from its currents and the layout's widths
+within 0.1%, and splits it along the path to the feed point. On
+``final-tile-5`` the fence memories' 8.21 mV read 5.28 mV of M6 between a
+landing and the macro, 1.00 mV of M5 and 1.24 mV of the macro's M4 pins; on
+``final-engine-7`` the engine's 27.8 mV read 15.2 mV of M8, 2.5 mV of M7
+and 8.9 mV of the tiles' M6 pins, where the solver draws each tile's
+current at its centre line.
+
+Both grids were first tried on those routed databases, with the power grid
+built again by the flow's own pdngen script and solved with sign-off's
+resistances, sources and power (a trial outside the flow, at 4 threads, 30
+seconds a rail for the tile and 90 for the engine)::
+
+    tile, landings every 10.8 um                 1.17% / 1.15%  (reproduces sign-off)
+    tile, landings every 5.4 um                  0.79% / 0.63%  (a row end beside a bank now worst)
+    tile, and M5 straps every 3.6 um             0.56% / 0.54%
+    engine, as built                             3.97% / 4.15%  (reproduces sign-off)
+    engine, M7 every 5.4 um                      3.19% / 3.34%
+    engine, and M8/M9 of 1.8 um every 5 um       2.17% / 2.17%  (breaks the kit's 1 um wide-metal spacing)
+    engine, M7 pair 0.3 um apart at the centre   1.83% / 1.82%
+    engine, M8/M9 of 1.5 um every 5 um, M7 1 um  1.74% / 1.83%  (built)
+
+The tile (``final-tile-6``, 2a620da, 8 threads) was built again with its M5
+straps every 3.6 um and the engine's landings every 5.4 um: 66 minutes to
+GDS, 35 of them in detailed routing, in eight passes::
+
+    13941, 1794, 1223, 46, 9, 6, 6, 0 violations
+
+Global routing used 19.1% of resources with no overflow, the tree spans
+285.0 to 324.0 ps in the balancing's estimate, and repair added 268 hold
+buffers. The flow's final report reads +1.2 ps of setup slack. The
+sign-off run on it read setup +14.8 ps at SS, hold +5.4 ps at FF, clock
+latency 268.0 ps, skew 39.4 ps, clock slew 54.7 ps, 74.7 mW and every check
+passing but the drop::
+
+    fail drop/VDD: 0.79 % (at most 0.75), 5.53 mV at clkbuf_0_u_compute.u_b_streamer.u_window_gate.gated_clk
+    pass drop/VSS: 0.51 %
+
+Its split::
+
+    VDD  M6 0.13, V5 0.05, M5 0.33, V4 0.29, V3 0.43, V2 0.28, M2/M1 rail 3.95, V1 0.08 mV
+    VSS  M6 0.33, V5 0.38, M5 1.27, V4 0.38, M4 pin 1.24 mV (u_fence_a0)
+
+The fence memories are no longer worst. The VDD miss is a clock root
+buffer at the west end of a row that starts at a fiber bank's halo, 2.7 um
+from the first M5 strap, with a second clock buffer beside it; the trial had
+placed no such pair at a row end. This is the third grid of the tile that
+misses its 0.75% (1.78%, 1.17%, 0.79%), so the row stays in
+signoff/pending. An M5 strap at every row end beside a macro is the fix
+that the split points to.
+
+The balancing estimates clock wires with M5's resistance. On the routed
+``final-engine-7`` the same tree timed with M5 at placement read the top's
+registers 48 ps later on average than the extracted wires, the
+distributor's input registers at the band's west end up to 97 ps later;
+timed with M7's resistance, every unit's mean stood within 10 ps of the
+extracted one (standard deviation 8.9 ps over 3,762 sinks). This gap is also
+the likely cause of the hold over-repair on the input paths: at the tree and
+at global routing those registers seemed later than they are, so their hold
+looked harder. Two engine runs on the new grids used the M7 estimate, and
+both were stopped after the tree stage:
+
+- ``engine-8-m7`` (0ab85c4) centred the target 19 ps below the latest
+  sink. Under the M7 estimate the latest sink was a top register at
+  612.2 ps, not a tile, so the top's registers landed between 575.2 and
+  614.2 ps, and hold repair after the tree added 5,187 buffers.
+- ``engine-8-blocks`` (e0733f1) took the target from the tiles' sinks
+  alone, but read their clock pins before the balancing delays the trunk:
+  a target of 483.1 ps from the latest tile at 502.1 ps, sinks left from
+  500.9 to 624.9 ps, and 5,550 hold buffers.
+
+``final-engine-8`` (01da147) therefore keeps ``final-engine-7``'s balancing
+(M5 estimate, half a step above the latest sink) with the new grids, the
+new ``tready`` logic and no clock offset for its register. The tile budget
+hook (``flow/engine/tile_budget.tcl``, a maximum delay on each fiber input
+of the tiles) was not used in it either, since it came with the 5,000 hold
+buffers of both stopped runs and its part in them was not separated.

@@ -154,7 +154,10 @@ proc clock_spread {root} {
     }
   }
   set arrivals [lsort -real $arrivals]
-  return [list [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+  set count [llength $arrivals]
+  # a few sinks that the tree builder left late are not balanced to
+  set top [expr {min($count - 1, int(ceil($::clock_target_quantile * $count)) - 1)}]
+  return [list $count [lindex $arrivals 0] [lindex $arrivals $top] [lindex $arrivals end]]
 }
 
 set ::clock_delay_cell BUFx2_ASAP7_75t_L
@@ -167,6 +170,8 @@ set ::clock_late_sinks [expr {[info exists ::env(SPGEMM_CLOCK_LATE_SINKS)] ? $::
 # to one step below the target. An offset of half a step centres the sinks
 # on the target instead.
 set target_offset [expr {[info exists ::env(SPGEMM_CLOCK_TARGET_OFFSET)] ? $::env(SPGEMM_CLOCK_TARGET_OFFSET) : 0}]
+# share of the sinks below the latest one that sets the target
+set ::clock_target_quantile [expr {[info exists ::env(SPGEMM_CLOCK_TARGET_QUANTILE)] ? $::env(SPGEMM_CLOCK_TARGET_QUANTILE) : 1.0}]
 set block [ord::get_db_block]
 
 # The RTL's clock gates are the smallest ICG, and at the engine one of them
@@ -222,8 +227,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set target 0
   set first ""
   foreach clock_port $::env(SPGEMM_CLOCK_PORTS) {
-    lassign [clock_spread [[$block findBTerm $clock_port] getNet]] count earliest latest
-    utl::info FLW 952 "$clock_port pass $pass: $count sinks from [format %.1f $earliest] to [format %.1f $latest] ps."
+    lassign [clock_spread [[$block findBTerm $clock_port] getNet]] count earliest latest last
+    utl::info FLW 952 "$clock_port pass $pass: $count sinks from [format %.1f $earliest] to [format %.1f $last] ps, [format %.1f $latest] ps at the target's quantile."
     set target [expr {max($target, $latest)}]
     set first [expr {$first eq "" ? $earliest : min($first, $earliest)}]
   }
@@ -255,8 +260,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 estimate_parasitics -placement
 foreach clock_port $::env(SPGEMM_CLOCK_PORTS) {
   set ::clock_arrivals [dict create]
-  lassign [clock_spread [[$block findBTerm $clock_port] getNet]] count earliest latest
-  utl::info FLW 954 "$clock_port balanced: $count sinks from [format %.1f $earliest] to [format %.1f $latest] ps."
+  lassign [clock_spread [[$block findBTerm $clock_port] getNet]] count earliest latest last
+  utl::info FLW 954 "$clock_port balanced: $count sinks from [format %.1f $earliest] to [format %.1f $last] ps."
 }
 
 # A chain that the legalizer moved away from its sink, or a leaf far from one

@@ -77,6 +77,12 @@ export SPGEMM_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 # mean. At final-engine-6 the top's registers started 102.4 ps before the
 # latest tile register, against a limit of 100 (flat-1).
 export SPGEMM_CLOCK_TARGET_OFFSET = 12
+# The tree builder left the distributor's in_last register 100 ps after every
+# other sink, and balancing every sink to it put the whole top and the tiles'
+# trunk 100 ps later (final-engine-8's first tree). The target comes from
+# the sink below which 99.9% of them lie, and the few above keep their
+# latency.
+export SPGEMM_CLOCK_TARGET_QUANTILE = 0.999
 # Two registers at the west end of the band had 124.1 ps of clock slew at
 # TT against 60 (final-engine-6); sinks over 60 ps at the slow corner get a
 # stronger buffer or gate (flow/common/clock_balance.tcl).
