@@ -34,7 +34,7 @@ cd "$root"
 printf '+timescale+1ns/1ps\n' > "$out/command"
 
 # Icarus reports every assertion and constant select of the RTL, so its messages go to a log
-if ! iverilog -g2012 -c "$out/command" -s spgemm_engine_four_state_tb -o "$out/simulation" \
+if ! iverilog -g2012 -c "$out/command" -I tb -s spgemm_engine_four_state_tb -o "$out/simulation" \
   $design_files sim/spgemm_sram_model.v sim/fakeram_256x128.v sim/fakeram7_64x21.v sim/fakeram7_256x32.v \
   sim/ICGx1_ASAP7_75t_R.v sim/ICGx4_ASAP7_75t_L.v tb/spgemm_engine_four_state_tb.sv "$@" > "$out/compile.log" 2>&1; then
   grep -v "warning:\|sorry:" "$out/compile.log"

@@ -37,84 +37,8 @@ module spgemm_engine_tb;
   localparam int BEAT_DROP = 2;
   localparam int BEAT_CUT = 3;
 
-  // ports
-  logic         clk;
-  logic         rst_n;
-  logic         s_axil_aclk;
-  logic         s_axil_aresetn;
-  logic         s_axis_fiber_tvalid;
-  logic         s_axis_fiber_tready;
-  logic [255:0] s_axis_fiber_tdata;
-  logic [31:0]  s_axis_fiber_tkeep;
-  logic         s_axis_fiber_tlast;
-  logic [2:0]   s_axis_fiber_tdest;
-  logic [1:0]   s_axis_fiber_tuser;
-  logic         m_axis_result_tvalid;
-  logic         m_axis_result_tready;
-  logic [127:0] m_axis_result_tdata;
-  logic         m_axis_result_tlast;
-  logic [2:0]   m_axis_result_tid;
-  logic [0:0]   m_axis_result_tuser;
-  logic         s_axil_awvalid;
-  logic         s_axil_awready;
-  logic [11:0]  s_axil_awaddr;
-  logic         s_axil_wvalid;
-  logic         s_axil_wready;
-  logic [31:0]  s_axil_wdata;
-  logic [3:0]   s_axil_wstrb;
-  logic         s_axil_bvalid;
-  logic         s_axil_bready;
-  logic [1:0]   s_axil_bresp;
-  logic         s_axil_arvalid;
-  logic         s_axil_arready;
-  logic [11:0]  s_axil_araddr;
-  logic         s_axil_rvalid;
-  logic         s_axil_rready;
-  logic [31:0]  s_axil_rdata;
-  logic [1:0]   s_axil_rresp;
-  logic         scan_en;
-  logic [35:0]  scan_in;
-  logic [35:0]  scan_out;
-
-  spgemm_engine dut (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .s_axil_aclk          (s_axil_aclk),
-    .s_axil_aresetn       (s_axil_aresetn),
-    .s_axis_fiber_tvalid  (s_axis_fiber_tvalid),
-    .s_axis_fiber_tready  (s_axis_fiber_tready),
-    .s_axis_fiber_tdata   (s_axis_fiber_tdata),
-    .s_axis_fiber_tkeep   (s_axis_fiber_tkeep),
-    .s_axis_fiber_tlast   (s_axis_fiber_tlast),
-    .s_axis_fiber_tdest   (s_axis_fiber_tdest),
-    .s_axis_fiber_tuser   (s_axis_fiber_tuser),
-    .m_axis_result_tvalid (m_axis_result_tvalid),
-    .m_axis_result_tready (m_axis_result_tready),
-    .m_axis_result_tdata  (m_axis_result_tdata),
-    .m_axis_result_tlast  (m_axis_result_tlast),
-    .m_axis_result_tid    (m_axis_result_tid),
-    .m_axis_result_tuser  (m_axis_result_tuser),
-    .s_axil_awvalid       (s_axil_awvalid),
-    .s_axil_awready       (s_axil_awready),
-    .s_axil_awaddr        (s_axil_awaddr),
-    .s_axil_wvalid        (s_axil_wvalid),
-    .s_axil_wready        (s_axil_wready),
-    .s_axil_wdata         (s_axil_wdata),
-    .s_axil_wstrb         (s_axil_wstrb),
-    .s_axil_bvalid        (s_axil_bvalid),
-    .s_axil_bready        (s_axil_bready),
-    .s_axil_bresp         (s_axil_bresp),
-    .s_axil_arvalid       (s_axil_arvalid),
-    .s_axil_arready       (s_axil_arready),
-    .s_axil_araddr        (s_axil_araddr),
-    .s_axil_rvalid        (s_axil_rvalid),
-    .s_axil_rready        (s_axil_rready),
-    .s_axil_rdata         (s_axil_rdata),
-    .s_axil_rresp         (s_axil_rresp),
-    .scan_en              (scan_en),
-    .scan_in              (scan_in),
-    .scan_out             (scan_out)
-  );
+  // ports and design
+  `include "spgemm_engine_dut.svh"
 
   // run state
   real   period_ns;
@@ -304,14 +228,11 @@ module spgemm_engine_tb;
     return {1'b0, 8'(127 + exponent), fraction[22:0]};
   endfunction
 
+  // the upper half of the FP32 value, exact up to 255
   function automatic logic [15:0] integer_bf16(int number);
-    int exponent;
-    logic [15:0] fraction;
-    if (number == 0) return 16'h0;
-    exponent = 0;
-    while ((number >> (exponent + 1)) != 0) exponent++;
-    fraction = (16'(number) << (7 - exponent)) & 16'h007F;
-    return {1'b0, 8'(127 + exponent), fraction[6:0]};
+    logic [31:0] value;
+    value = integer_fp32(number);
+    return value[31:16];
   endfunction
 
   function automatic logic [31:0] bf16_product(logic [15:0] a, logic [15:0] b);
@@ -515,6 +436,16 @@ module spgemm_engine_tb;
     end
   endfunction
 
+  function automatic void clear_axi_transactions();
+    writes_addressed = 0;
+    writes_with_data = 0;
+    writes_answered = 0;
+    reads_addressed = 0;
+    reads_answered = 0;
+    write_response_pending = 1'b0;
+    read_response_pending = 1'b0;
+  endfunction
+
   function automatic void initialise_monitors();
     armed = 1'b0;
     beats_accepted = 0;
@@ -549,13 +480,7 @@ module spgemm_engine_tb;
     axi_reset_active = 1'b0;
     axi_reset_low_edge = NEVER;
     axi_reset_high_edge = NEVER;
-    writes_addressed = 0;
-    writes_with_data = 0;
-    writes_answered = 0;
-    reads_addressed = 0;
-    reads_answered = 0;
-    write_response_pending = 1'b0;
-    read_response_pending = 1'b0;
+    clear_axi_transactions();
     pending_bresp = 2'b00;
     pending_read = '0;
     last_aw_edge = 0;
@@ -802,13 +727,7 @@ module spgemm_engine_tb;
         axi_reset_low_edge = edge_number;
         axi_reset_high_edge = NEVER;
       end
-      writes_addressed = 0;
-      writes_with_data = 0;
-      writes_answered = 0;
-      reads_addressed = 0;
-      reads_answered = 0;
-      write_response_pending = 1'b0;
-      read_response_pending = 1'b0;
+      clear_axi_transactions();
     end else if (axi_reset_active && axi_reset_high_edge == NEVER) begin
       axi_reset_high_edge = edge_number;
     end
@@ -1401,6 +1320,22 @@ module spgemm_engine_tb;
       end
     endfunction
 
+    task automatic run_tile_loads();
+      interleave_tiles();
+      play_beats();
+      wait_results();
+    endtask
+
+    // a full load of random fibers on every tile
+    function automatic void random_tile_loads(int max_length);
+      for (int t = 0; t < 8; t++) begin
+        random_fibers(16, 16, max_length, 2);
+        prepare_load(t, 16, 16, 0);
+        tile_beats[t] = load_beats;
+      end
+      interleave_tiles();
+    endfunction
+
     task automatic set_dims(input int rows, input int cols);
       if (dims_rows != rows) write_register(TILE_ROWS_ADDRESS, rows);
       if (dims_cols != cols) write_register(TILE_COLS_ADDRESS, cols);
@@ -1454,9 +1389,7 @@ module spgemm_engine_tb;
         prepare_load(t, 2, 2, t % 3);
         tile_beats[t] = load_beats;
       end
-      interleave_tiles();
-      play_beats();
-      wait_results();
+      run_tile_loads();
       expect_register(ERROR_ADDRESS, 0, "long fibers: ");
 
       // leading empty fibers, a first pair of one word per fiber, and B fibers that change from one load to the next
@@ -1474,9 +1407,7 @@ module spgemm_engine_tb;
           prepare_load(t, 4, 4, t % 3);
           tile_beats[t] = load_beats;
         end
-        interleave_tiles();
-        play_beats();
-        wait_results();
+        run_tile_loads();
       end
       test_rates();
     endtask
@@ -1509,9 +1440,7 @@ module spgemm_engine_tb;
         tile_beats[t] = load_beats;
         packet[t] = beat0_edges[t].size();
       end
-      interleave_tiles();
-      play_beats();
-      wait_results();
+      run_tile_loads();
 
       // each long fiber holds 15 segments, 14 of them skipped and the last stepped through
       allowed = base_cycles + 2 * (14 + (16 + intersection_width - 1) / intersection_width + SKIP_ALLOWANCE);
@@ -1538,9 +1467,7 @@ module spgemm_engine_tb;
         tile_beats[t] = load_beats;
         packet[t] = beat0_edges[t].size();
       end
-      interleave_tiles();
-      play_beats();
-      wait_results();
+      run_tile_loads();
       for (int t = first_tile; t < first_tile + 4; t++) cycles[t] = load_cycles(t, packet[t]);
     endtask
 
@@ -1620,9 +1547,7 @@ module spgemm_engine_tb;
             foreach (load_beats[m]) tile_beats[u].push_back(load_beats[m]);
           end
         end
-        interleave_tiles();
-        play_beats();
-        wait_results();
+        run_tile_loads();
         for (int u = t; u < 8; u += 4) begin
           cycles = NEVER;
           if (beat0_edges[u].size() > packet_of[u] + 1)
@@ -1641,9 +1566,7 @@ module spgemm_engine_tb;
           prepare_load(t, 2, 2, 2 - long_operand);
           tile_beats[t] = load_beats;
         end
-        interleave_tiles();
-        play_beats();
-        wait_results();
+        run_tile_loads();
       end
       expect_register(ERROR_ADDRESS, 0, "skips: ");
     endtask
@@ -1789,6 +1712,14 @@ module spgemm_engine_tb;
       expect_register(RESULT_ERROR_ADDRESS, 0, {name, " after clearing: "});
     endtask
 
+    // plays the load in load_beats and checks the error registers that it leaves
+    task automatic check_error_load(input logic [31:0] error_bits, input logic [31:0] result_error_bits,
+                                    input string name);
+      play_beats();
+      wait_results();
+      expect_errors(error_bits, result_error_bits, 0, name);
+    endtask
+
     task automatic test_errors();
       logic [303:0] extra;
       logic [255:0] data;
@@ -1829,9 +1760,7 @@ module spgemm_engine_tb;
       build_streams(3, 2, 2);
       operand_stream[0][0][267:264] = 4'b0101;
       finish_load(3, 2, 2, 0);
-      play_beats();
-      wait_results();
-      expect_errors(KEEP, 32'h08, 0, "unequal keep bits");
+      check_error_load(KEEP, 32'h08, "unequal keep bits");
 
       // gap in the pairs of a last beat
       random_fibers(2, 2, 6, 1);
@@ -1841,9 +1770,7 @@ module spgemm_engine_tb;
       build_streams(4, 2, 2);
       operand_stream[1][fiber_beat(1, 1)][267:264] = 4'b0000;
       finish_load(4, 2, 2, 0);
-      play_beats();
-      wait_results();
-      expect_errors(SHORT, 32'h10, 0, "pairs not contiguous");
+      check_error_load(SHORT, 32'h10, "pairs not contiguous");
 
       // short beat inside a fiber: the fiber keeps five pairs and its later beats are discarded
       random_fibers(2, 2, 10, 1);
@@ -1856,9 +1783,7 @@ module spgemm_engine_tb;
       for (int p = 0; p < 8; p++) data[32*p +: 32] = {16'(100 + p), 16'h3F80};
       operand_stream[0].insert(1, beat_record(6, 0, 1'b0, 1'b0, 32'hFFFF_FFFF, data));
       finish_load(6, 2, 2, 2);
-      play_beats();
-      wait_results();
-      expect_errors(SHORT, 32'h40, 0, "short beat inside a fiber");
+      check_error_load(SHORT, 32'h40, "short beat inside a fiber");
 
       // coordinates out of order, across beats and inside a beat
       random_fibers(2, 2, 10, 1);
@@ -1871,9 +1796,7 @@ module spgemm_engine_tb;
       truncate_fiber(0, 0, 8);
       truncate_fiber(0, 1, 2);
       prepare_load(0, 2, 2, 0);
-      play_beats();
-      wait_results();
-      expect_errors(ORDER, 32'h01, 0, "coordinates out of order");
+      check_error_load(ORDER, 32'h01, "coordinates out of order");
 
       // A coordinate not above the one before it at each pair of the middle beat of a fiber, in each operand of every
       // tile. The other operand is dense, so that a fiber that runs on past the fault changes the results.
@@ -1890,9 +1813,7 @@ module spgemm_engine_tb;
           prepare_load(t, 2, 2, t % 3);
           tile_beats[t] = load_beats;
         end
-        interleave_tiles();
-        play_beats();
-        wait_results();
+        run_tile_loads();
         expect_errors(ORDER, 32'hFF, 0, $sformatf("%s coordinates out of order, round %0d", operand == 0 ? "A" : "B",
                                                    round));
       end
@@ -1916,9 +1837,7 @@ module spgemm_engine_tb;
       set_fiber(1, 1, 30, 2, 0, 3);
       truncate_fiber(0, 1, 16);
       prepare_load(5, 2, 2, 0);
-      play_beats();
-      wait_results();
-      expect_errors(CAPACITY, 32'h20, 0, "fiber memory full");
+      check_error_load(CAPACITY, 32'h20, "fiber memory full");
 
       // first beat into an open load: the cut load keeps what it had
       set_dims(3, 2);
@@ -1985,12 +1904,7 @@ module spgemm_engine_tb;
       logic [303:0] other_beat;
 
       // rotating over tiles and operands, one beat a cycle
-      for (int t = 0; t < 8; t++) begin
-        random_fibers(16, 16, 8, 2);
-        prepare_load(t, 16, 16, 0);
-        tile_beats[t] = load_beats;
-      end
-      interleave_tiles();
+      random_tile_loads(8);
       gaps.delete();
       for (int k = 1; k < load_beats.size(); k++) gaps.push_back(1);
       log_handshakes = 1'b1;
@@ -2345,12 +2259,7 @@ module spgemm_engine_tb;
       fork
         begin
           for (int round = 0; round < 2; round++) begin
-            for (int t = 0; t < 8; t++) begin
-              random_fibers(16, 16, 16, 2);
-              prepare_load(t, 16, 16, 0);
-              tile_beats[t] = load_beats;
-            end
-            interleave_tiles();
+            random_tile_loads(16);
             play_beats();
           end
           wait_results();
