@@ -507,19 +507,66 @@ distances from the pin.
    * - Segment
      - Budget at SS
    * - Engine pin to each tile's clock pin
-     - 270 ps, the eight within 15 ps of each other
+     - 325 ps, the eight within 15 ps of each other
    * - Tile clock pin to every flop and SRAM clock pin in the tile
-     - 270 ps, with 40 ps of skew inside the tile
+     - 270 ps, with 45 ps of skew inside the tile
    * - Engine pin to any sink
-     - at most 595 ps, 540 ps planned
+     - at most 595 ps
    * - Skew over all sinks of both levels, ``s_axil_aclk`` included
      - at most 100 ps
 
-The top's own registers are balanced to the tiles' mean sink arrival, and
-the tile's latency is handed to the top as an offset target at each tile
-clock pin, as in the latency-aware clock tree of "CU3D: A Comprehensive
+The two limits of the last rows come from the requirements. The tile is
+built first and its tree sets the other two. Its routed tree reaches its
+latest sink 268 ps after the clock pin at SS, and its sinks span 39 ps in its
+own sign-off and up to 44 ps in flat timing, where the engine's wires load its
+pins (runs ``final-tile-6`` and ``flat-2``). The tile therefore keeps 270 ps
+and 45 ps. The engine's trunk may then take the rest of the 595 ps, which is
+595 - 270 = 325 ps. The plan's first split of 270 ps and 40 ps left the trunk
+no room for its six stages across 340 um of band (307.6 ps in ``flat-2``).
+Inside the 100 ps window the tiles' sinks take at most 45 + 15 = 60 ps, so
+the top's own registers may start up to 40 ps before the earliest tile sink.
+
+The tile's latency is handed to the top as an offset at each tile clock
+pin, as in the latency-aware clock tree of "CU3D: A Comprehensive
 Timing-driven Design Flow for Face-to-Face-Bonded 3D ICs" (Section 3.5). SRAM
 clock pins are balanced with the flops, not on a separate macro tree.
+
+The top's registers are balanced to a fixed target at SS, and the trunk to
+the tiles is left as built. The target follows from the routed figures of
+``flat-2`` and ``final-tile-6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value at SS
+   * - Trunk, engine pin to the tile clock pins (routed)
+     - 294 to 308 ps
+   * - Tile clock pin to its sinks
+     - 229 to 268 ps
+   * - Tile sinks
+     - 523 to 576 ps
+   * - Balancing step, each sink ends up to one step below its target
+     - 24 ps
+   * - Estimate against routed wires, per sink
+     - within 30 ps
+   * - Target of the top's registers
+     - 536 ps
+   * - Target of the port registers
+     - 560 ps
+
+The port registers must stay under 595 ps, so their target is at most
+595 - 30 = 565 ps. The earliest top register must lie within 100 ps of the
+latest tile sink, so the target is at least 576 - 100 + 24 + 30 = 530 ps.
+The port registers (the fiber input registers and ``s_axis_fiber_tready``,
+the result output registers and the register port's interface) take one
+step more than the others. Their mean then lies about 50 ps before the
+neighbours' 595 ps, where the output hold against the neighbours missed by
+27.9 ps with them some 90 ps before it (``flat-2``). The trunk is not
+balanced because M7's resistance estimates its long wires about 70 ps early,
+and balancing it to the target would clock the tiles late. For the same
+reason hold is repaired from global routing on, where the trunk's wires lie
+on their routed layers, and not after the tree.
 
 The tree builder puts the clock gates and SRAMs on a macro tree of their own
 and balances it against the register tree with chains of delay buffers. In
@@ -527,11 +574,10 @@ the tile this left the sinks 197 to 343 ps after the clock pin at SS. The
 flow therefore takes the SRAM clock pins off the clock before the tree is
 built and joins each to the nearest leaf of the free-running register tree
 afterwards. It then removes the builder's delay buffers and delays each
-branch by the least that all of its sinks lack against the latest sink, in
-steps of one BUFx2, which brings the sinks within about 40 ps of each other.
-At the engine the same pass counts each tile's clock pin with the tile's mean
-sink latency, so that the top's registers on both clocks are balanced to the
-tiles' sinks.
+branch by the least that all of its sinks lack against the target, in steps
+of one BUFx2, which brings the sinks within about 40 ps of each other. In the
+tile the target is the latest sink. At the engine it is the fixed target
+above, on both clocks, with the clock wires estimated at M7's resistance.
 
 The tile clock pins are taken off the clock before the tree is built and
 hung on the H-tree above, which the flow builds after the tree from six

@@ -5,12 +5,13 @@
 # step is the delay of one buffer taken on the high side, so that a pass
 # never overshoots and the next one adds what is still missing.
 
-proc clock_children {net} {
+proc clock_children {net {balanced 0}} {
   set children {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[[$iterm getInst] getMaster] getName]
     if {![regexp {^(BUF|ICG)} $master]} continue
+    if {$balanced && $::clock_fixed_trunk && [string match clock_trunk_* [[$iterm getInst] getName]]} continue
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend children [list $iterm [$output getNet]]
@@ -69,7 +70,7 @@ proc branch_need {net target} {
       set need $lack
     }
   }
-  foreach child [clock_children $net] {
+  foreach child [clock_children $net 1] {
     set lack [branch_need [lindex $child 1] $target]
     if {$lack ne "" && ($need eq "" || $lack < $need)} {
       set need $lack
@@ -119,7 +120,7 @@ proc delay_pin {iterm count} {
 }
 
 proc balance_branch {net target step} {
-  foreach child [clock_children $net] {
+  foreach child [clock_children $net 1] {
     lassign $child iterm child_net
     set need [branch_need $child_net $target]
     if {$need eq ""} continue
@@ -149,7 +150,7 @@ proc clock_spread {root} {
     foreach sink [clock_sinks $net] {
       lappend arrivals [sink_arrival $sink]
     }
-    foreach child [clock_children $net] {
+    foreach child [clock_children $net 1] {
       lappend pending [lindex $child 1]
     }
   }
@@ -172,6 +173,10 @@ set ::clock_late_sinks [expr {[info exists ::env(SPGEMM_CLOCK_LATE_SINKS)] ? $::
 set target_offset [expr {[info exists ::env(SPGEMM_CLOCK_TARGET_OFFSET)] ? $::env(SPGEMM_CLOCK_TARGET_OFFSET) : 0}]
 # share of the sinks below the latest one that sets the target
 set ::clock_target_quantile [expr {[info exists ::env(SPGEMM_CLOCK_TARGET_QUANTILE)] ? $::env(SPGEMM_CLOCK_TARGET_QUANTILE) : 1.0}]
+# A fixed target (ps) leaves the hardened blocks' trunk as it is built: its
+# wires are estimated too early, so balancing it would clock the blocks late.
+set fixed_target [expr {[info exists ::env(SPGEMM_CLOCK_TARGET)] ? $::env(SPGEMM_CLOCK_TARGET) : ""}]
+set ::clock_fixed_trunk [expr {$fixed_target ne ""}]
 set block [ord::get_db_block]
 
 # The RTL's clock gates are the smallest ICG, and at the engine one of them
@@ -232,8 +237,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set target [expr {max($target, $latest)}]
     set first [expr {$first eq "" ? $earliest : min($first, $earliest)}]
   }
-  if {$target - $first < 25} break
-  set target [expr {$target + ($pass == 1 ? $target_offset : 0)}]
+  if {$fixed_target ne ""} {
+    set target $fixed_target
+    utl::info FLW 960 "Pass $pass: fixed target [format %.1f $target] ps."
+  } else {
+    if {$target - $first < 25} break
+    set target [expr {$target + ($pass == 1 ? $target_offset : 0)}]
+  }
   # A target below the latest sink counts from the hardened blocks' sinks
   # alone, since the top's own latest register may lie later than they do,
   # and holds for the second pass.
@@ -262,6 +272,12 @@ foreach clock_port $::env(SPGEMM_CLOCK_PORTS) {
   set ::clock_arrivals [dict create]
   lassign [clock_spread [[$block findBTerm $clock_port] getNet]] count earliest latest last
   utl::info FLW 954 "$clock_port balanced: $count sinks from [format %.1f $earliest] to [format %.1f $last] ps."
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $::clock_blocks [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm clk]
+  utl::info FLW 961 [format "%s clock pin at %.1f ps, its sinks' mean at %.1f ps." [$inst getName] \
+    [get_property [sta::find_pin [sink_name $pin]] arrival_max_rise] [sink_arrival $pin]]
 }
 
 # A chain that the legalizer moved away from its sink, or a leaf far from one

@@ -97,7 +97,11 @@ if {[info exists ::env(SPGEMM_BLOCK_BUDGET)]} {
 # cells take their place for this repair.
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing_helper
+if {[info exists ::env(SPGEMM_CTS_REPAIR)] && $::env(SPGEMM_CTS_REPAIR) eq "setup"} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

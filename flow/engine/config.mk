@@ -64,25 +64,35 @@ export POST_GLOBAL_PLACE_TCL = $(SPGEMM_FLOW)/common/scan_stitch.tcl
 export SPGEMM_SCAN_CHAINS = 32 33 34 35
 export SPGEMM_SCAN_CLOCK_CHAINS = s_axil_aclk:35
 
-# clock tree: the top's registers on both clocks are balanced to the mean
-# latency of the tiles' sinks, which the tile's views carry beside them
+# clock tree: the tiles' clock pins hang on a trunk of their own, and the
+# tiles' mean sink latency, which their views carry beside them, sets the
+# reference of their port budgets
 export SPGEMM_CLOCK_PORTS = clk s_axil_aclk
 SPGEMM_TILE_LATENCY = $(shell cat $(SPGEMM_TILE_VIEWS)/spgemm_tile_clock_latency.txt 2>/dev/null)
 export SPGEMM_CLOCK_BLOCKS = spgemm_tile $(or $(SPGEMM_TILE_LATENCY),0)
 export SPGEMM_CLOCK_TRUNK = $(SPGEMM_FLOW)/engine/clock_trunk.tcl
 export SPGEMM_CLOCK_TRUNK_BLOCK = spgemm_tile
 export SPGEMM_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
-# The balancing leaves each sink up to one step below its target. Half a
-# step above the latest sink centres the top's registers on the tiles'
-# mean. At final-engine-6 the top's registers started 102.4 ps before the
-# latest tile register, against a limit of 100 (flat-1).
-export SPGEMM_CLOCK_TARGET_OFFSET = 12
-# The tree builder left the distributor's in_last register 100 ps after every
-# other sink, and balancing every sink to it put the whole top and the tiles'
-# trunk 100 ps later (final-engine-8's first tree). The target comes from
-# the sink below which 99.9% of them lie, and the few above keep their
-# latency.
-export SPGEMM_CLOCK_TARGET_QUANTILE = 0.999
+# Above the tiles the clock is routed on M7, and with M5's resistance the
+# balancing saw the top's registers 48 ps later on average than routing gave
+# them, the west end of the band up to 97 ps (final-engine-7). With M7's the
+# estimate stood within 10 ps of every unit's routed mean.
+export SPGEMM_CLOCK_WIRE_LAYER = M7
+# The top's registers are balanced to a fixed target and the tiles' trunk is
+# left as built, since M7's resistance puts the trunk about 70 ps early
+# against its routed 294 to 308 ps (flat-2). The target and the port
+# registers' offset are derived in the specification's clock section.
+export SPGEMM_CLOCK_TARGET = 536
+export SPGEMM_CLOCK_LATE_SINKS = u_distributor.in_* 24 u_distributor.s_axis_fiber_tready* 24 \
+  u_collector.m_axis_result_* 24 u_axil_interface.* 24
+# Hold is repaired from global routing on, where the trunk's wires take their
+# routed layers; at the tree the early trunk made the tiles' outputs look
+# early and took 5,187 hold buffers (engine-8-m7).
+export SPGEMM_CTS_REPAIR = setup
+# fiber and result request inputs of the tiles held to the tile's port
+# budget (ps after its mean sink latency), first match
+export SPGEMM_BLOCK_BUDGET = $(SPGEMM_FLOW)/engine/tile_budget.tcl
+export SPGEMM_TILE_INPUT_BUDGETS = fib_data* 700 fib_pair_valid* 600 fib_close 540 fib_* 450 res_request 450
 # Two registers at the west end of the band had 124.1 ps of clock slew at
 # TT against 60 (final-engine-6); sinks over 60 ps at the slow corner get a
 # stronger buffer or gate (flow/common/clock_balance.tcl).
@@ -94,4 +104,5 @@ export SPGEMM_GATE_ENABLE_DISTANCE = 50
 SPGEMM_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)
 $(SPGEMM_RESULTS)/2_1_floorplan.odb: $(SPGEMM_ENGINE_SIZE) $(POST_FLOORPLAN_TCL) $(FOOTPRINT_TCL)
 $(SPGEMM_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(SPGEMM_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SPGEMM_CLOCK_BALANCE) $(SPGEMM_CLOCK_TRUNK) $(SPGEMM_SDC)
+$(SPGEMM_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SPGEMM_CLOCK_BALANCE) $(SPGEMM_CLOCK_TRUNK) $(SPGEMM_SDC) \
+  $(SPGEMM_BLOCK_BUDGET)
