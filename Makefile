@@ -103,32 +103,55 @@ $(TILE_VIEWS) &: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb flow/tile/abstract.tcl c
 	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast
 	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical
 
+# The engine is synthesized, placed and given its tree on views of the
+# globally routed tile, so that it runs beside the tile's detailed routing.
+# From global routing on it reads the final views, whose abstract must equal
+# the early one, since the engine's database keeps the abstract it was
+# floorplanned with.
+TILE_EARLY_STAGE = $(if $(filter 6_final,$(TILE_VIEW_STAGE)),5_1_grt,$(TILE_VIEW_STAGE))
+TILE_EARLY_RESULTS = $(TILE_RESULTS)/early
+TILE_EARLY_VIEWS = $(addprefix $(TILE_EARLY_RESULTS)/,spgemm_tile.lef spgemm_tile_slow.lib spgemm_tile_fast.lib \
+  spgemm_tile_typical.lib)
+
+.PHONY: abstract-tile-early
+abstract-tile-early: $(if $(filter 3_place,$(TILE_EARLY_STAGE)),place-tile,grt-tile)
+	$(MAKE) --no-print-directory $(TILE_EARLY_VIEWS)
+
+$(TILE_EARLY_VIEWS) &: $(TILE_RESULTS)/$(TILE_EARLY_STAGE).odb flow/tile/abstract.tcl constraints/spgemm_tile_func.sdc
+	for corner in slow fast typical; do \
+	  $(TILE) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) ABSTRACT_SOURCE=$(TILE_EARLY_STAGE) \
+	    ABSTRACT_DIR=$(abspath $(TILE_EARLY_RESULTS)) RUN_LOG_NAME_STEM=abstract_early_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
+	done
+
 # engine
 ENGINE_WORK = build/engine
 ENGINE_VARIANT = base
 ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/spgemm_engine/$(ENGINE_VARIANT)
-ENGINE = $(ORFS) NUM_CORES=$(ENGINE_CORES) DESIGN_CONFIG=flow/engine/config.mk WORK_HOME=$(ENGINE_WORK) FLOW_VARIANT=$(ENGINE_VARIANT) \
-  SPGEMM_TILE_VIEWS=$(abspath $(TILE_RESULTS))
+ENGINE_FLOW = $(ORFS) NUM_CORES=$(ENGINE_CORES) DESIGN_CONFIG=flow/engine/config.mk WORK_HOME=$(ENGINE_WORK) \
+  FLOW_VARIANT=$(ENGINE_VARIANT)
+ENGINE = $(ENGINE_FLOW) SPGEMM_TILE_VIEWS=$(abspath $(TILE_RESULTS))
+ENGINE_EARLY = $(ENGINE_FLOW) SPGEMM_TILE_VIEWS=$(abspath $(TILE_EARLY_RESULTS))
 
 .PHONY: synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine timing-engine
 .PHONY: image-engine image-routed check-floorplan-engine
 
-synth-engine: abstract-tile
-	$(ENGINE) synth
+synth-engine: abstract-tile-early
+	$(ENGINE_EARLY) synth
 	@grep -m1 -i "cells" $(ENGINE_WORK)/reports/asap7/spgemm_engine/$(ENGINE_VARIANT)/synth_stat.txt
 
 floorplan-engine: synth-engine
-	$(PYTHON) scripts/engine_size.py --tile-lef $(TILE_RESULTS)/spgemm_tile.lef \
+	$(PYTHON) scripts/engine_size.py --tile-lef $(TILE_EARLY_RESULTS)/spgemm_tile.lef \
 	  --out $(ENGINE_WORK)/$(ENGINE_VARIANT)/engine_size.mk
-	$(ENGINE) floorplan
+	$(ENGINE_EARLY) floorplan
 
 place-engine: floorplan-engine
-	$(ENGINE) place
+	$(ENGINE_EARLY) place
 
 cts-engine: place-engine
-	$(ENGINE) cts
+	$(ENGINE_EARLY) cts
 
-grt-engine: cts-engine
+grt-engine: cts-engine abstract-tile
+	cmp $(TILE_EARLY_RESULTS)/spgemm_tile.lef $(TILE_RESULTS)/spgemm_tile.lef
 	$(ENGINE) grt
 
 route-engine: grt-engine

@@ -2,6 +2,8 @@
 # corners loaded, every view would get the slow clock-to-output.
 set corner $::env(ABSTRACT_CORNER)
 set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
+set out [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $::env(RESULTS_DIR)}]
+file mkdir $out
 
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
@@ -28,9 +30,9 @@ if {[string index $stage 0] >= 4} {
 }
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }
 
 # The engine balances its own registers to the mean latency of the tile's
@@ -41,7 +43,7 @@ if {$corner eq "slow" && [string index $stage 0] >= 4} {
   foreach pin $sinks {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
-  set latency [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_clock_latency.txt w]
+  set latency [open $out/$::env(DESIGN_NAME)_clock_latency.txt w]
   puts $latency [format %.1f [expr {$total / [llength $sinks]}]]
   close $latency
 }
