@@ -93,6 +93,10 @@ export SPGEMM_CTS_REPAIR = setup
 # budget (ps after its mean sink latency), first match
 export SPGEMM_BLOCK_BUDGET = $(SPGEMM_FLOW)/engine/tile_budget.tcl
 export SPGEMM_TILE_INPUT_BUDGETS = fib_data* 700 fib_pair_valid* 600 fib_close 540 fib_* 450 res_request 450
+# The tree is built on the early views, whose latency comes from estimated
+# wires (306.8 ps against the routed tile's 240 or so), so the budgets are set
+# again at global routing from the final views.
+export PRE_GLOBAL_ROUTE_TCL = $(SPGEMM_BLOCK_BUDGET)
 # Two registers at the west end of the band had 124.1 ps of clock slew at
 # TT against 60 (final-engine-6); sinks over 60 ps at the slow corner get a
 # stronger buffer or gate (flow/common/clock_balance.tcl).
