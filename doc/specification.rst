@@ -546,18 +546,22 @@ the tiles is left as built. The target follows from the routed figures of
      - 229 to 268 ps
    * - Tile sinks
      - 523 to 576 ps
-   * - Balancing step, each sink ends up to one step below its target
+   * - Balancing step
      - 24 ps
-   * - Estimate against routed wires, per sink
-     - within 30 ps
+   * - Sinks against their target after balancing and legalization
+     - 24 ps below to 28 ps above
+   * - Estimate against routed wires, per unit
+     - within 10 ps
    * - Target of the top's registers
-     - 536 ps
+     - 524 ps
    * - Target of the port registers
-     - 560 ps
+     - 548 ps
 
 The port registers must stay under 595 ps, so their target is at most
-595 - 30 = 565 ps. The earliest top register must lie within 100 ps of the
-latest tile sink, so the target is at least 576 - 100 + 24 + 30 = 530 ps.
+595 - 28 - 10 - 24 = 533 ps plus the one step. The earliest top register
+must lie within 100 ps of the latest tile sink, so the target is at least
+576 - 100 + 24 + 10 = 510 ps. The target of 524 ps lies between the two,
+nearer the upper bound, which the fiber inputs of the tiles favour.
 The port registers (the fiber input registers and ``s_axis_fiber_tready``,
 the result output registers and the register port's interface) take one
 step more than the others. Their mean then lies about 50 ps before the

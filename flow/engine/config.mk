@@ -82,7 +82,7 @@ export SPGEMM_CLOCK_WIRE_LAYER = M7
 # left as built, since M7's resistance puts the trunk about 70 ps early
 # against its routed 294 to 308 ps (flat-2). The target and the port
 # registers' offset are derived in the specification's clock section.
-export SPGEMM_CLOCK_TARGET = 536
+export SPGEMM_CLOCK_TARGET = 524
 export SPGEMM_CLOCK_LATE_SINKS = u_distributor.in_* 24 u_distributor.s_axis_fiber_tready* 24 \
   u_collector.m_axis_result_* 24 u_axil_interface.* 24
 # Hold is repaired from global routing on, where the trunk's wires take their
