@@ -129,7 +129,7 @@ ENGINE_VARIANT = base
 ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/spgemm_engine/$(ENGINE_VARIANT)
 ENGINE_FLOW = $(ORFS) NUM_CORES=$(ENGINE_CORES) DESIGN_CONFIG=flow/engine/config.mk WORK_HOME=$(ENGINE_WORK) \
   FLOW_VARIANT=$(ENGINE_VARIANT)
-ENGINE = $(ENGINE_FLOW) SPGEMM_TILE_VIEWS=$(abspath $(TILE_RESULTS))
+ENGINE = $(ENGINE_FLOW) SPGEMM_TILE_VIEWS=$(abspath $(TILE_RESULTS)) SPGEMM_TILE_EARLY_VIEWS=$(abspath $(TILE_EARLY_RESULTS))
 ENGINE_EARLY = $(ENGINE_FLOW) SPGEMM_TILE_VIEWS=$(abspath $(TILE_EARLY_RESULTS))
 
 .PHONY: synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine timing-engine

@@ -558,7 +558,7 @@ the tiles is left as built. The target follows from the routed figures of
      - 548 ps
 
 The port registers must stay under 595 ps, so their target is at most
-595 - 28 - 10 - 24 = 533 ps plus the one step. The earliest top register
+595 - 28 - 10 = 557 ps, and the other registers' at most 533 ps. The earliest top register
 must lie within 100 ps of the latest tile sink, so the target is at least
 576 - 100 + 24 + 10 = 510 ps. The target of 524 ps lies between the two,
 nearer the upper bound, which the fiber inputs of the tiles favour.

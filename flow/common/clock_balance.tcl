@@ -99,9 +99,9 @@ proc remove_clock_buffer {inst} {
 }
 
 # a chain of delay buffers in front of one load pin, placed beside it
-proc delay_pin {iterm count} {
+proc delay_pin {iterm count {cell ""}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_delay_cell]
+  set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::clock_delay_cell : $cell}]]
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   $iterm disconnect
@@ -297,6 +297,8 @@ if {[info exists ::env(SPGEMM_CLOCK_SINK_SLEW)]} {
     BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
     ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
   set resized 0
+  set repeated [dict create]
+  set ::clock_repeater_cell BUFx4f_ASAP7_75t_L
   set left {}
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
@@ -326,7 +328,15 @@ if {[info exists ::env(SPGEMM_CLOCK_SINK_SLEW)]} {
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && [dict exists $seen [[$driver getInst] getName]]} continue
       if {$driver eq "NULL" || ![dict exists $next_size [[[$driver getInst] getMaster] getName]]} {
-        lappend left "[sink_name $sink] [format %.1f $slew]"
+        # A sink far from a buffer of the largest size gets a buffer of its
+        # own beside it, once.
+        if {![dict exists $repeated [sink_name $sink]]} {
+          dict set repeated [sink_name $sink] 1
+          delay_pin $sink 1 $::clock_repeater_cell
+          incr changed
+        } else {
+          lappend left "[sink_name $sink] [format %.1f $slew]"
+        }
         continue
       }
       set size [dict get $next_size [[[$driver getInst] getMaster] getName]]
@@ -337,7 +347,7 @@ if {[info exists ::env(SPGEMM_CLOCK_SINK_SLEW)]} {
     }
     if {$changed == 0} break
   }
-  utl::info FLW 957 "Clock sink slew over $limit ps: $resized buffers resized, [llength $left] sinks left over."
+  utl::info FLW 957 "Clock sink slew over $limit ps: $resized buffers resized, [dict size $repeated] sinks given a buffer, [llength $left] sinks left over."
   foreach item $left {
     utl::warn FLW 958 "Clock sink slew left over the limit: $item ps."
   }

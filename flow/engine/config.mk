@@ -11,8 +11,12 @@ include $(SPGEMM_FLOW)/common/asap7.mk
 
 # tile views, written from the tile's own run one corner at a time
 SPGEMM_TILE_VIEWS ?= $(SPGEMM_ROOT)/build/tile/results/asap7/spgemm_tile/base
-export ADDITIONAL_LEFS += $(SPGEMM_TILE_VIEWS)/spgemm_tile.lef
-export ADDITIONAL_LIBS += $(SPGEMM_TILE_VIEWS)/spgemm_tile_slow.lib
+# Synthesis and placement read the early views. The flow's stages up to
+# placement depend on these files, so they stay named from global routing
+# on, where the corners' timing comes from the final views.
+SPGEMM_TILE_EARLY_VIEWS ?= $(SPGEMM_TILE_VIEWS)
+export ADDITIONAL_LEFS += $(SPGEMM_TILE_EARLY_VIEWS)/spgemm_tile.lef
+export ADDITIONAL_LIBS += $(SPGEMM_TILE_EARLY_VIEWS)/spgemm_tile_slow.lib
 export SLOW_LIB_FILES += $(SPGEMM_TILE_VIEWS)/spgemm_tile_slow.lib
 export FAST_LIB_FILES += $(SPGEMM_TILE_VIEWS)/spgemm_tile_fast.lib
 export ADDITIONAL_GDS += $(SPGEMM_TILE_VIEWS)/6_final.gds
