@@ -93,14 +93,11 @@ export SPGEMM_CLOCK_LATE_SINKS = u_distributor.in_* 24 u_distributor.s_axis_fibe
 # routed layers; at the tree the early trunk made the tiles' outputs look
 # early and took 5,187 hold buffers (engine-8-m7).
 export SPGEMM_CTS_REPAIR = setup
-# fiber and result request inputs of the tiles held to the tile's port
-# budget (ps after its mean sink latency), first match
-export SPGEMM_BLOCK_BUDGET = $(SPGEMM_FLOW)/engine/tile_budget.tcl
-export SPGEMM_TILE_INPUT_BUDGETS = fib_data* 700 fib_pair_valid* 600 fib_close 540 fib_* 450 res_request 450
-# The tree is built on the early views, whose latency comes from estimated
-# wires (306.8 ps against the routed tile's 240 or so), so the budgets are set
-# again at global routing from the final views.
-export PRE_GLOBAL_ROUTE_TCL = $(SPGEMM_BLOCK_BUDGET)
+# The tiles' fiber inputs are timed against the tiles' views only. Held to
+# their port budgets by a maximum delay (flow/engine/tile_budget.tcl), the
+# repair at global routing swung between -101 and -679 ps on fib_data and
+# the incremental routing stopped on congestion (GRT-0232, final-engine-9's
+# first global routing).
 # Two registers at the west end of the band had 124.1 ps of clock slew at
 # TT against 60 (final-engine-6); sinks over 60 ps at the slow corner get a
 # stronger buffer or gate (flow/common/clock_balance.tcl).
