@@ -77,7 +77,9 @@ if {[info exists ::env(SPGEMM_CLOCK_TRUNK)]} {
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SPGEMM_SDC)
+if {![info exists ::env(SPGEMM_SDC_AFTER_TREE)]} {
+  read_sdc $::env(SPGEMM_SDC)
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(SPGEMM_CLOCK_WIRE_LAYER)
@@ -85,6 +87,17 @@ set_wire_rc -clock -layer $::env(SPGEMM_CLOCK_WIRE_LAYER)
 source $::env(SPGEMM_CLOCK_BALANCE)
 if {[info exists ::env(SPGEMM_GATE_ENABLE_DISTANCE)]} {
   source [file join [file dirname $::env(POST_CTS_TCL)] gate_enable.tcl]
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the constraints are read. Chosen before balancing, it stood
+# far from the balanced mean, and the engine's input paths took hold buffers
+# for the difference, so the engine reads them only here. The balancing
+# times the tree with the placement's constraints, which define the same
+# clocks.
+if {[info exists ::env(SPGEMM_SDC_AFTER_TREE)]} {
+  read_sdc $::env(SPGEMM_SDC)
+  set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
 if {[info exists ::env(SPGEMM_BLOCK_BUDGET)]} {

@@ -93,6 +93,8 @@ export SPGEMM_CLOCK_LATE_SINKS = u_distributor.in_* 24 u_distributor.s_axis_fibe
 # routed layers; at the tree the early trunk made the tiles' outputs look
 # early and took 5,187 hold buffers (engine-8-m7).
 export SPGEMM_CTS_REPAIR = setup
+# port budgets from the balanced tree (flow/common/post_cts.tcl)
+export SPGEMM_SDC_AFTER_TREE = 1
 # The tiles' fiber inputs are timed against the tiles' views only. Held to
 # their port budgets by a maximum delay (flow/engine/tile_budget.tcl), the
 # repair at global routing swung between -101 and -679 ps on fib_data and
