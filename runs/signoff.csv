@@ -2,15 +2,15 @@ name,figure,value
 spgemm_tile,bench_input_beats_per_kcycle,1000
 spgemm_tile,bench_intersection_width,3
 spgemm_tile,bench_products_per_kcycle,21416
-spgemm_tile,cell_area_um2,6586.89
+spgemm_tile,cell_area_um2,6584.5
 spgemm_tile,core_area_um2,23342.5
 spgemm_tile,die_area_um2,24007.7
 spgemm_tile,excepted_endpoints,0
 spgemm_tile,exceptions,2
-spgemm_tile,hold_slack_ns,0.007358
+spgemm_tile,hold_slack_ns,0.005373
 spgemm_tile,period_ns,1
-spgemm_tile,power_mw,74.6881
-spgemm_tile,setup_slack_ns,0.016373
+spgemm_tile,power_mw,74.6942
+spgemm_tile,setup_slack_ns,0.014801
 spgemm_tile,synth_cells,35791
 spgemm_tile,timed_endpoints,32854
-spgemm_tile,wire_length_um,259436
+spgemm_tile,wire_length_um,259156
