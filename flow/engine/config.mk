@@ -53,6 +53,9 @@ export SLEW_MARGIN = 20
 # routing: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# clock nets on M6 and M7 (flow/engine/clock_layers.tcl)
+export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(SPGEMM_FLOW)/engine/clock_layers.tcl
 
 # placement
 # The top's cells fill 7% of the free area. At a target density of 0.60 the
