@@ -15,40 +15,43 @@ and the ports and registers in [doc/interface.rst](doc/interface.rst).
 ## Targets and results
 
 Figures come from the runs named in [runs/README.rst](runs/README.rst), with
-W = 3: the tile of `final-tile-5` (built from commit 93bbd9b) and the engine
-of `final-engine-7` (e717ca1, then the legalization stage of 33e2418), their
-sign-off runs, and flat run `flat-2` at 33e2418. Slack is at SS with 5% OCV
-and 30 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only
-views are estimates. The design is not signed off: `signoff run` gives
-SIGNOFF OPEN on the tile, on its drop, and on the engine the whole run gave
-SIGNOFF FAIL on three pending rows that its figures no longer needed (slack
-and electrical now pass) and on a drop read with the tiles counted at no
-power (see below); its open items are the drop, one port register's clock
-skew, 11 gate-level runs and the tile's own drop.
+W = 3. The tile's figures are from `final-tile-7` (commit 0edea40, the same
+inputs and the same figures as `final-tile-6` at 2a620da) and its whole
+`signoff run`. The engine's signed-off figures are still those of
+`final-engine-7` (e717ca1, then the legalization stage of 33e2418) and flat
+run `flat-2` (33e2418), on the tile of `final-tile-5`. The engine has since
+been rebuilt with a new clock tree (a fixed balancing target, see the
+specification's clock section), new power grids and the registered `tready`
+logic, as `final-engine-9` from commit 22f6314; that run had not
+reached sign-off when these figures were written, so no engine row below
+comes from it. Slack is at SS with 5% OCV and 30 ps of setup uncertainty.
+Figures that rest on the SRAMs' typical-only views are estimates. The design
+is not signed off: the tile's `signoff run` gives SIGNOFF OPEN on its drop.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | input rate, workload | at least 950 beats per 1,000 cycles | 1,000 | `bench` |
 | products, workload | at least 80% of 8 W a cycle | 21,416 per 1,000 cycles (89%) | `bench` |
-| bench runs | all pass | 15 of 15 on the RTL | engine sign-off |
-| mutants, engine and tile | 26 of 30, 14 of 20 in control | pass both bars | engine and tile sign-off |
-| coverage, both levels | 90% of lines and branches | pass | engine and tile sign-off |
-| tile cells | planned 26,000 | 35,791 synthesized, 44,858 routed | `final-tile-5` |
-| tile outline | 52% starting utilization | 161.1 x 149.0 um (24,008 um2), 51.7% at start, 56.8% routed | `final-tile-5` |
-| tile setup and hold, both modes | no violation | +16.4 ps at SS, +7.4 ps at FF | `final-tile-5` sign-off |
-| tile DRC, LVS, equivalence, gate-level runs | clean | pass | `final-tile-5` sign-off |
-| tile clock pin slew, TT | at most 60 ps | 49.6 ps at SS, passes | `final-tile-5` sign-off |
-| tile static IR drop | at most 0.75% | 1.17% VDD, 1.15% VSS, open | `final-tile-5` sign-off |
-| SLVT share, tile | at most 28% of cells | 6.7% of 44,858 cells | `final-tile-5` floorplan check |
+| bench runs | all pass | 15 of 15 on the RTL | engine sign-off, bench only (commit 2c31e7c) |
+| mutants, engine and tile | 26 of 30, 14 of 20 in control | engine 29 of 30 and 15 of 20; tile 96.7% and 80% | engine sign-off, bench only; `final-tile-7` sign-off |
+| coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | same runs |
+| tile cells | planned 26,000 | 35,791 synthesized, 44,821 placed | `final-tile-7` |
+| tile outline | 52% starting utilization | 161.1 x 149.0 um (24,008 um2), 51.7% at start, 56.8% routed | `final-tile-7` |
+| tile setup and hold, both modes | no violation | +14.8 ps at SS, +5.4 ps at FF | `final-tile-7` sign-off |
+| tile DRC, LVS, equivalence, gate-level runs | clean | pass | `final-tile-7` sign-off |
+| tile clock | slew at most 60 ps | latency 268.0 ps, skew 39.4 ps, slew 54.7 ps, port skew 17.9 ps | `final-tile-7` sign-off |
+| tile power | (estimate) | 74.7 mW at the workload | `final-tile-7` sign-off |
+| tile static IR drop | at most 0.75% | 0.79% VDD, 0.51% VSS, open | `final-tile-7` sign-off |
+| SLVT share, tile | at most 28% of cells | 6.7% of 44,821 cells, every flop on its chain | `final-tile-7` floorplan check |
 | engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-7` |
 | engine routing | no overflow, no DRC | 0 overflow (11.8%), 0 router markers, DRC and LVS pass | `final-engine-7` sign-off |
 | engine setup, SS | no violation | +3.9 ps | `final-engine-7` sign-off |
 | engine hold | no violation | +15.6 ps | `final-engine-7` sign-off |
 | engine slew and load limits | no violation | pass | `final-engine-7` sign-off |
-| engine clock pin slew, TT | at most 60 ps | passes | `final-engine-7` sign-off |
 | engine port register skew | at most 50 ps | 51.0 ps on the registered `tready`, open | `final-engine-7` sign-off |
-| engine static IR drop | at most 2.25% | 3.97% VDD, 4.15% VSS (604.5 mW), open | `final-engine-7` sign-off, second run |
-| engine gate-level runs | all pass | 11 of 88 fail (synthesized netlist, random start seed 1), open | `final-engine-7` sign-off |
+| engine static IR drop | at most 2.25% | 3.97% VDD, 4.15% VSS (604.5 mW), open; the grid built since reads 1.74% and 1.83% in a trial on that layout | `final-engine-7` sign-off, grid trial |
+| drop over both levels | at most 3% a rail | 0.79% + 1.74% = 2.53% VDD, 0.51% + 1.83% = 2.34% VSS, from the tile's sign-off and the engine's grid trial | `final-tile-7`, grid trial |
+| engine gate-level runs | all pass | 11 of 88 failed on `final-engine-7`'s netlists; 88 of 88 pass on them since the tiles' assertions arm after the reset | `final-engine-7` sign-off, rerun at 89a0a0b |
 | SLVT share, engine | at most 28% of cells | 6.4% of 25,214 cells | `final-engine-7` floorplan check |
 | flat timing, both modes and corners | no violation | func SS setup -38.3 ps (267 input endpoints), the rest pass | `flat-2` |
 | clock latency, engine pin to any sink | at most 595 ps | 571.8 ps | `flat-2` |
@@ -64,35 +67,37 @@ Closed: the specification, interface and review table, the reference model
 and its cases, the full-size RTL of both levels, the engine testbench,
 mutants and coverage, constraints by mode, the flow of both levels with
 floorplans, power grids, scan chains, clock trees and an ECO stage after
-detailed routing, and both levels routed to GDS with a whole `signoff run`
-each. The tile passes every check but its static drop; the engine passes
-setup, hold, slew and load limits, DRC and LVS. Flat timing, the clock
-report and both port budget records (before and after the one revision) are
-scripted and their results are in runs/flat/. `make signoff` chains all of
-it.
+detailed routing, the tile routed to GDS with a whole `signoff run` that
+passes every check but its static drop, and the scripts for flat timing, the
+clock report, the port budget records, the drop split by layer and the
+hand-off views with their checks. `make signoff` chains all of it.
 
-Open, each with its figure in signoff/pending: the tile's drop (1.17%); the
-engine's drop (3.97% and 4.15%), the registered `tready`'s clock skew
-(51.0 ps against 50), 11 gate-level runs of the synthesized engine netlist
-that stop in a tile assertion armed before the real reset; the skew over
-both levels (113.4 ps); flat setup at SS on 267 input paths, where flat
-timing counts port delays from the mean over every register of both levels
-and the engine's sign-off from its own port registers; `fib_close` 36 ps
-over its revised budget, and three inputs early against theirs. The
-engine's recorded whole run read its drop with the tiles at no power, since
-the tile's GDS had been streamed again before the tile's own run had judged
-it; a second run of the engine's power, drop and timing checks (same
-database, after the tile's run) gives the figures above, and the engine's
-row in runs/signoff.csv is not committed for that reason. The flow's input
-paths carry more hold delay cells than the routed wires need (five where two
-would do), which the ECO stage's Vt swaps made up for; its cause is open.
+Open, each with its figure in signoff/pending:
+
+- the tile's drop (0.79% against 0.75%), after three grids;
+- the engine's rebuild on the new clock tree and grids (`final-engine-9`),
+  then its whole `signoff run`, flat timing, the clock report and the port
+  budget record on it, the hand-off views and release 1.0;
+- on the last signed-off engine (`final-engine-7`, `flat-2`): the engine's
+  drop, the registered `tready`'s port skew, the skew over both levels, flat
+  setup at SS on 267 input paths, `fib_close` over its budget and three
+  inputs early against theirs; the new tree, the grids and the `tready`
+  logic address each of them, and none of them is yet measured on the new
+  layout;
+- hold repair on the engine's input paths, which took more delay cells than
+  the routed wires need in `final-engine-7`; its cause is still open (the
+  new flow repairs hold from global routing on and reads the port budgets
+  after balancing);
+- folding the repeated assertion guards of the tile's RTL into one module,
+  which waits for the next tile build.
 
 ## Tools
 
 The project needs the machine's installed tools: `signoff` (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
 OpenROAD and Yosys, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout
-and Python 3.11. No other package is installed.
+and Python 3.11 with NumPy and pandas (the drop split by layer). No other
+package is installed.
 
 ## Use
 
