@@ -34,10 +34,6 @@ export PDN_TCL = $(SPGEMM_FLOW)/engine/pdn.tcl
 # report's drop analysis
 export PRE_FINAL_REPORT_TCL = $(SPGEMM_FLOW)/engine/final_report.tcl
 
-# Hold at the fast corner missed by 20.3 ps at sign-off on 265 input
-# registers after repair with a 20 ps margin (final-engine-6); the top's
-# paths have setup to spare, so its margin is wider.
-export HOLD_SLACK_MARGIN = 40
 
 # After detailed routing, the hook times the routed engine with extracted
 # parasitics and repairs what still misses: hold under this margin, and any
@@ -53,9 +49,6 @@ export SLEW_MARGIN = 20
 # routing: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# clock nets on M6 and M7 (flow/engine/clock_layers.tcl)
-export MIN_CLK_ROUTING_LAYER = M6
-export PRE_GLOBAL_ROUTE_TCL = $(SPGEMM_FLOW)/engine/clock_layers.tcl
 
 # placement
 # The top's cells fill 7% of the free area. At a target density of 0.60 the
@@ -92,10 +85,16 @@ export SPGEMM_CLOCK_WIRE_LAYER = M7
 export SPGEMM_CLOCK_TARGET = 524
 export SPGEMM_CLOCK_LATE_SINKS = u_distributor.in_* 24 u_distributor.s_axis_fiber_tready* 24 \
   u_collector.m_axis_result_* 24 u_axil_interface.* 24
-# Hold is repaired from global routing on, where the trunk's wires take their
-# routed layers; at the tree the early trunk made the tiles' outputs look
-# early and took 5,187 hold buffers (engine-8-m7).
+# Hold is repaired only on the extracted wires of the routed engine
+# (flow/common/eco_route.tcl). At the tree, M7's resistance puts the trunk
+# about 70 ps early, which made the tiles' outputs look early and took 5,187
+# hold buffers (engine-8-m7). At global routing, with the clock on M4 to M7,
+# the fiber input registers' clock read about 90 ps later than the balancing's
+# M7 estimate, and hold repair stood at -155 ps on 500 input paths; confined
+# to M6 and M7, the clock nets overflowed global routing. Setup is repaired
+# after the tree and again after routing.
 export SPGEMM_CTS_REPAIR = setup
+export SKIP_INCREMENTAL_REPAIR = 1
 # port budgets from the balanced tree (flow/common/post_cts.tcl)
 export SPGEMM_SDC_AFTER_TREE = 1
 # The tiles' fiber inputs are timed against the tiles' views only. Held to
