@@ -34,7 +34,6 @@ export PDN_TCL = $(SPGEMM_FLOW)/engine/pdn.tcl
 # report's drop analysis
 export PRE_FINAL_REPORT_TCL = $(SPGEMM_FLOW)/engine/final_report.tcl
 
-
 # After detailed routing, the hook times the routed engine with extracted
 # parasitics and repairs what still misses: hold under this margin, and any
 # setup miss (flow/common/eco_route.tcl).
