@@ -22,7 +22,8 @@ inputs and the same figures as `final-tile-6` at 2a620da) and its whole
 run `flat-2` (33e2418), on the tile of `final-tile-5`. The engine has since
 been rebuilt with a new clock tree (a fixed balancing target, see the
 specification's clock section), new power grids and the registered `tready`
-logic, as `final-engine-9` from commit 22f6314; that run had not
+logic, as `final-engine-9` (its tree from the flow of commit 22f6314, global
+routing on from 51f5b17); that run had not
 reached sign-off when these figures were written, so no engine row below
 comes from it. Slack is at SS with 5% OCV and 30 ps of setup uncertainty.
 Figures that rest on the SRAMs' typical-only views are estimates. The design
