@@ -106,7 +106,7 @@ package is installed.
 |---|---|
 | `make ci` | the test command: model self-test, cases up to date, bench, coverage and mutants of both levels through `signoff`, four-state simulation, tile through global placement with its gates and floorplan check, early sign-off of both levels |
 | `make place-tile`, `make place-engine` | the flow of each level through global placement |
-| `make final-tile`, `make final-engine` | each level to GDS (the engine builds the tile and its views first); the finish step runs only when the routed database is newer than the GDS |
+| `make final-tile`, `make final-engine` | each level to GDS; the engine builds the tile first, and takes views of the globally routed tile up to its tree and the final views from its global routing on, so `make -j2 final-engine` runs the engine's first stages beside the tile's detailed routing; the finish step runs only when the routed database is newer than the GDS |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, then the project's own checks: floorplan and Vt targets, scan shift through every chain, four-state simulation of the netlists, flat timing in both modes at both corners, clock latency and skew per tile, and the tile port budget record |
 | `python3 model/generate_cases.py` | writes the bench's cases in tests/cases from the reference model |
 
