@@ -23,7 +23,8 @@ run `flat-2` (33e2418), on the tile of `final-tile-5`. The engine has since
 been rebuilt with a new clock tree (a fixed balancing target, see the
 specification's clock section), new power grids and the registered `tready`
 logic, as `final-engine-9` (its tree from the flow of commit 22f6314, global
-routing on from 51f5b17); that run had not
+routing on from 51f5b17; routed to 0 violations, its ECO stage open with 2,245
+hold endpoints at -171 ps); that run had not
 reached sign-off when these figures were written, so no engine row below
 comes from it. Slack is at SS with 5% OCV and 30 ps of setup uncertainty.
 Figures that rest on the SRAMs' typical-only views are estimates. The design
