@@ -161,6 +161,14 @@ final-engine: route-engine
 	@if [ $(ENGINE_RESULTS)/6_final.gds -nt $(ENGINE_RESULTS)/5_route.odb ]; then echo "engine GDS up to date"; \
 	  else $(ENGINE) finish; fi
 
+# The ECO of the route stage again, from the database that the stage kept
+# from before it (flow/common/eco_route.tcl); make route-engine then goes on
+# from the result.
+.PHONY: eco-engine
+eco-engine:
+	$(ENGINE) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco \
+	  SPGEMM_ECO_SOURCE=$(abspath $(ENGINE_RESULTS))/5_2_route_before_eco.odb
+
 # The legalization that final-engine-7 needed after its route stage, whose
 # ECO had locked the cells it resized (the ECO now moves them itself): run
 # between the route stage and the filler step, as that run did.

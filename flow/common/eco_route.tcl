@@ -1,12 +1,18 @@
 # ECO on the routed database, at the end of the route stage (hook after
-# detailed routing). The design is timed again with the SDC as the flow reads
-# it after the tree and with parasitics extracted from the routed wires, at
-# both corners. Where hold misses the margin, or setup misses, the timing
-# repair runs once more, with every cell that was already placed locked, so
-# that only the cells it adds or resizes move; then the signal wires are
-# destroyed and routed again along the guides of the incremental global
-# route. The database before the ECO stays beside the result as
-# 5_2_route_before_eco.odb.
+# detailed routing), or as a stage of its own on the database that the route
+# stage kept from before its ECO (SPGEMM_ECO_SOURCE names it; the result is
+# written as 5_2_route.odb). Parasitics are extracted from the routed wires
+# at both corners first, and the SDC as the flow reads it after the tree is
+# read after them, so that the port budgets' reference register is chosen on
+# the extracted clock arrivals. With SPGEMM_ECO_CLOCK_WINDOW set, balancing
+# delay that the routed clock wires made too long is taken out
+# (eco_clock.tcl); the changed clock nets are then timed on global routing's
+# estimate, every other net on the extraction. Where hold misses the margin,
+# or setup misses, the timing repair runs once more, with every cell that was
+# already placed locked, so that only the cells it adds or resizes move; then
+# the signal wires are destroyed and routed again along the guides of the
+# incremental global route. The database before the ECO stays beside the
+# result as 5_2_route_before_eco.odb.
 #
 # SPGEMM_ECO_HOLD_MARGIN (ps) turns the stage on.
 
@@ -31,23 +37,44 @@ proc eco_extract {} {
   set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  eco_read_spef
+}
+
+proc eco_read_spef {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
   }
 }
 
 proc eco_route {} {
   set margin $::env(SPGEMM_ECO_HOLD_MARGIN)
   set block [ord::get_db_block]
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+  if {![info exists ::env(SPGEMM_ECO_SOURCE)]} {
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+  }
 
   set ::clock_tree_built 1
-  read_sdc $::env(SPGEMM_SDC)
-  set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   eco_extract
+  read_sdc $::env(SPGEMM_SDC)
+  set_propagated_clock [all_clocks]
   lassign [eco_report "before"] setup hold
-  if {$hold >= $margin && $setup >= 0} {
+
+  global_route -start_incremental
+  set trimmed 0
+  if {[info exists ::env(SPGEMM_ECO_CLOCK_WINDOW)]} {
+    source [file join [file dirname [info script]] eco_clock.tcl]
+    set late [expr {[info exists ::env(SPGEMM_CLOCK_LATE_SINKS)] ? $::env(SPGEMM_CLOCK_LATE_SINKS) : {}}]
+    set trimmed [eco_clock_trim $::env(SPGEMM_ECO_CLOCK_WINDOW) $late]
+  }
+  if {$trimmed > 0} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    eco_read_spef
+    lassign [eco_report "after the clock trim"] setup hold
+    global_route -start_incremental
+  } elseif {$hold >= $margin && $setup >= 0} {
+    global_route -end_incremental
     utl::info FLW 962 "ECO: nothing to repair."
     return
   }
@@ -64,7 +91,6 @@ proc eco_route {} {
     }
   }
 
-  global_route -start_incremental
   set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
   unset_dont_use $delay_cells
   set sides [list -hold -hold_margin $margin]
@@ -107,6 +133,27 @@ proc eco_route {} {
   eco_report "after"
 }
 
-if {[info exists ::env(SPGEMM_ECO_HOLD_MARGIN)]} {
+if {[info exists ::env(SPGEMM_ECO_SOURCE)]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design [file tail $::env(SPGEMM_ECO_SOURCE)] 5_1_grt.sdc
+  # the route stage's arguments of the detailed router
+  set arguments ""
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set ::all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log] $arguments -verbose 1 -drc_report_iter_step 5]
+  eco_route
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+  if {![design_is_routed]} {
+    error "Design has unrouted nets."
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+} elseif {[info exists ::env(SPGEMM_ECO_HOLD_MARGIN)]} {
   eco_route
 }

@@ -39,6 +39,13 @@ export PRE_FINAL_REPORT_TCL = $(SPGEMM_FLOW)/engine/final_report.tcl
 # setup miss (flow/common/eco_route.tcl).
 export POST_DETAIL_ROUTE_TCL = $(SPGEMM_FLOW)/common/eco_route.tcl
 export SPGEMM_ECO_HOLD_MARGIN = 15
+# The routed clock wires run on lower layers than the balancing estimates, so
+# that some branches come out later than their goal: on final-engine-9's
+# extracted wires the fiber input registers stood 60 to 130 ps after the
+# median of the top's registers and their hold missed by 171 ps. The ECO
+# takes out the balancing delay buffers that no sink below them needs, with
+# a window of this many ps above each sink's goal (flow/common/eco_clock.tcl).
+export SPGEMM_ECO_CLOCK_WINDOW = 10
 
 # Slew on 18 to 34 signal pins a corner was over sign-off's 0.32 ns after
 # routing, worst 0.353 ns on a scan input (final-engine-6): repair leaves
