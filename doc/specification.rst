@@ -569,8 +569,18 @@ neighbours' 595 ps, where the output hold against the neighbours missed by
 27.9 ps with them some 90 ps before it (``flat-2``). The trunk is not
 balanced because M7's resistance estimates its long wires about 70 ps early,
 and balancing it to the target would clock the tiles late. For the same
-reason hold is repaired from global routing on, where the trunk's wires lie
-on their routed layers, and not after the tree.
+reason hold is not repaired after the tree.
+
+The estimate of 10 ps per unit held on ``final-engine-7``'s tree but not on
+``final-engine-9``'s: on its extracted wires the fiber input registers stood
+60 to 130 ps after the median of the top's registers, since the router laid
+their clock nets, and the long nets from single BUFx2 delay buffers of the
+balancing, on the lower layers. The route stage's ECO therefore times the
+routed engine on extracted wires, takes out every balancing delay buffer
+whose delay no sink below it needs (each sink kept at or after the median of
+the top's register sinks, plus 10 ps, plus its own offset of one step for
+the port registers), and then repairs hold and setup, with hold held 15 ps
+above zero. The clocks of the hardened tiles are not touched.
 
 The tree builder puts the clock gates and SRAMs on a macro tree of their own
 and balances it against the register tree with chains of delay buffers. In
