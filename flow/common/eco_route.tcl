@@ -91,6 +91,9 @@ proc eco_route {} {
     }
   }
 
+  # The route stage does not apply the flow's list of cells not to use, and
+  # final-engine-10's repair took delay cells from it (HB4xp67 in RVT).
+  set_dont_use $::env(DONT_USE_CELLS)
   set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
   unset_dont_use $delay_cells
   set sides [list -hold -hold_margin $margin]
