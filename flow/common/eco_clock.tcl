@@ -1,14 +1,17 @@
 # Clock delay trimmed on the routed database. The balancing (clock_balance.tcl)
-# delays each branch against wires estimated on one layer; on the routed
-# wires some branches come out later than their goal, since their clock runs
-# on lower layers. With parasitics extracted from the routed wires, every
-# balancing delay buffer (clock_delay_*) is taken out, from the root down,
-# where all the sinks below it stay at or after their goal without its delay.
-# A sink's goal is the median of the top's register sinks, plus the window,
-# plus the sink's own offset (SPGEMM_CLOCK_LATE_SINKS). Nothing above a
-# hardened block's clock pin is touched. A buffer's own delay (input pin to
-# output pin) is its saving, so that no sink moves before its goal by more
-# than the wire that the buffer drove.
+# delays each branch in steps of one BUFx2 against wires estimated on one
+# layer; on the routed wires some branches come out later than their goal,
+# since their clock runs on lower layers. With parasitics extracted from the
+# routed wires, every balancing step buffer (a clock_delay_* BUFx2) is taken
+# out, from the root down, where all the sinks below it stay at or after
+# their goal without its delay. A sink's goal is the median of the top's
+# register sinks, plus the window, plus the sink's own offset
+# (SPGEMM_CLOCK_LATE_SINKS). Nothing above a hardened block's clock pin is
+# touched. A buffer's own delay (input pin to output pin) is its saving, so
+# that no sink moves before its goal by more than the wire that the buffer
+# drove.
+
+set ::eco_clock_step_cell BUFx2_ASAP7_75t_L
 
 proc eco_clock_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
@@ -89,7 +92,11 @@ proc eco_clock_plan {roots late window} {
       }
       if {$output eq ""} continue
       lappend pending $output
-      if {![string match clock_delay_* [$inst getName]]} continue
+      # only the balancing's own step cell: a larger clock_delay_* buffer
+      # stands in front of a sink for its slew (final-engine-10 took out two
+      # such, and in_last's clock slew rose to 158.9 ps at TT)
+      if {![string match clock_delay_* [$inst getName]] ||
+          [[$inst getMaster] getName] ne $::eco_clock_step_cell} continue
       set pins [lmap sink [eco_clock_cone $output] {lindex $sink 1}]
       if {[llength $pins] == 0} continue
       set budget [tcl::mathfunc::min {*}[lmap pin $pins {dict get $excess $pin}]]
