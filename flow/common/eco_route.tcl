@@ -131,7 +131,12 @@ proc eco_route {} {
   utl::info FLW 963 "ECO: $changed cells added or resized; wires of $destroyed nets removed, to be routed again."
   global_route -end_incremental
   detailed_route {*}$::all_args
+}
 
+# The extraction drops the router's patches (final-engine-10 wrote its
+# database after it and sign-off found 17,033 Min_Area markers on M2), so
+# the routed result is timed only after it has been written.
+proc eco_after {} {
   eco_extract
   eco_report "after"
 }
@@ -157,6 +162,7 @@ if {[info exists ::env(SPGEMM_ECO_SOURCE)]} {
     error "Design has unrouted nets."
   }
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  eco_after
 } elseif {[info exists ::env(SPGEMM_ECO_HOLD_MARGIN)]} {
   eco_route
 }
