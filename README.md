@@ -15,20 +15,16 @@ and the ports and registers in [doc/interface.rst](doc/interface.rst).
 ## Targets and results
 
 Figures come from the runs named in [runs/README.rst](runs/README.rst), with
-W = 3. The tile's figures are from `final-tile-7` (commit 0edea40, the same
-inputs and the same figures as `final-tile-6` at 2a620da) and its whole
-`signoff run`. The engine's signed-off figures are still those of
-`final-engine-7` (e717ca1, then the legalization stage of 33e2418) and flat
-run `flat-2` (33e2418), on the tile of `final-tile-5`. The engine has since
-been rebuilt with a new clock tree (a fixed balancing target, see the
-specification's clock section), new power grids and the registered `tready`
-logic, as `final-engine-9` (its tree from the flow of commit 22f6314, global
-routing on from 51f5b17; routed to 0 violations, its ECO stage open with 2,245
-hold endpoints at -171 ps); that run had not
-reached sign-off when these figures were written, so no engine row below
-comes from it. Slack is at SS with 5% OCV and 30 ps of setup uncertainty.
-Figures that rest on the SRAMs' typical-only views are estimates. The design
-is not signed off: the tile's `signoff run` gives SIGNOFF OPEN on its drop.
+W = 3. The tile's figures are from `final-tile-7` (commit 0edea40) and its
+whole `signoff run`. The engine's are from `final-engine-10` (the ECO stage of
+commit 1f6dd19 on `final-engine-9`'s routed database, whose tree comes from
+the flow of 22f6314 and its global routing from 51f5b17) and its whole
+`signoff run --record` (runs/signoff.csv). Flat timing, the clock report
+over both levels and the port budget record are still those of `flat-2`
+(33e2418, on `final-engine-7` and `final-tile-5`). Slack is at SS with 5%
+OCV and 30 ps of setup uncertainty. Figures that rest on the SRAMs'
+typical-only views are estimates. The design is not signed off: the tile's
+`signoff run` gives SIGNOFF OPEN on its drop, and the engine's SIGNOFF FAIL.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,15 +41,16 @@ is not signed off: the tile's `signoff run` gives SIGNOFF OPEN on its drop.
 | tile power | (estimate) | 74.7 mW at the workload | `final-tile-7` sign-off |
 | tile static IR drop | at most 0.75% | 0.79% VDD, 0.51% VSS, open | `final-tile-7` sign-off |
 | SLVT share, tile | at most 28% of cells | 6.7% of 44,821 cells, every flop on its chain | `final-tile-7` floorplan check |
-| engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-7` |
-| engine routing | no overflow, no DRC | 0 overflow (11.8%), 0 router markers, DRC and LVS pass | `final-engine-7` sign-off |
-| engine setup, SS | no violation | +3.9 ps | `final-engine-7` sign-off |
-| engine hold | no violation | +15.6 ps | `final-engine-7` sign-off |
-| engine slew and load limits | no violation | pass | `final-engine-7` sign-off |
-| engine port register skew | at most 50 ps | 51.0 ps on the registered `tready`, open | `final-engine-7` sign-off |
-| engine static IR drop | at most 2.25% | 3.97% VDD, 4.15% VSS (604.5 mW), open; the grid built since reads 1.74% and 1.83% in a trial on that layout | `final-engine-7` sign-off, grid trial |
-| drop over both levels | at most 3% a rail | 0.79% + 1.74% = 2.53% VDD, 0.51% + 1.83% = 2.34% VSS, from the tile's sign-off and the engine's grid trial | `final-tile-7`, grid trial |
-| engine gate-level runs | all pass | 11 of 88 failed on `final-engine-7`'s netlists; 88 of 88 pass on them since the tiles' assertions arm after the reset | `final-engine-7` sign-off, rerun at 89a0a0b |
+| engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-10` sign-off |
+| engine routing | no overflow, no DRC | 0 overflow (12.1%, global routing of `final-engine-9`), 0 router markers in the flow; sign-off: 17,033 Min_Area markers on M2 and more on M3 to M6, 17,259 DRC markers in 483 windows and 6 wires missing from the GDS, open | `final-engine-10` sign-off |
+| engine setup, SS | no violation | +4.8 ps | `final-engine-10` sign-off |
+| engine hold | no violation | -57.4 ps at FF on 284 fiber input paths, -17.5 ps at SS, open | `final-engine-10` sign-off |
+| engine slew and load limits | no violation | 7 pins over 0.32 ns at SS (scan enable of two clock gates, 0.460 ns), open | `final-engine-10` sign-off |
+| engine port register skew | at most 50 ps | 78.6 ps at SS, 99.0 ps at FF, on the fiber input registers, open; clock slew 158.9 ps at TT on `in_last`, open | `final-engine-10` sign-off |
+| engine RTL against the final netlist | equal | 2,657 of 3,678 registers differ, 71 without a partner, open | `final-engine-10` sign-off |
+| engine static IR drop | at most 2.25% | 1.73% VDD, 1.83% VSS at 604.2 mW | `final-engine-10` sign-off |
+| drop over both levels | at most 3% a rail | 0.79% + 1.73% = 2.52% VDD, 0.51% + 1.83% = 2.34% VSS | `final-tile-7`, `final-engine-10` sign-offs |
+| engine gate-level runs | all pass | pass | `final-engine-10` sign-off |
 | SLVT share, engine | at most 28% of cells | 6.4% of 25,214 cells | `final-engine-7` floorplan check |
 | flat timing, both modes and corners | no violation | func SS setup -38.3 ps (267 input endpoints), the rest pass | `flat-2` |
 | clock latency, engine pin to any sink | at most 595 ps | 571.8 ps | `flat-2` |
@@ -76,20 +73,22 @@ hand-off views with their checks. `make signoff` chains all of it.
 
 Open, each with its figure in signoff/pending:
 
-- the tile's drop (0.79% against 0.75%), after three grids;
-- the engine's rebuild on the new clock tree and grids (`final-engine-9`),
-  then its whole `signoff run`, flat timing, the clock report and the port
-  budget record on it, the hand-off views and release 1.0;
-- on the last signed-off engine (`final-engine-7`, `flat-2`): the engine's
-  drop, the registered `tready`'s port skew, the skew over both levels, flat
-  setup at SS on 267 input paths, `fib_close` over its budget and three
-  inputs early against theirs; the new tree, the grids and the `tready`
-  logic address each of them, and none of them is yet measured on the new
-  layout;
-- hold repair on the engine's input paths, which took more delay cells than
-  the routed wires need in `final-engine-7`; its cause is still open (the
-  new flow repairs hold from global routing on and reads the port budgets
-  after balancing);
+- the tile's drop (0.79% against 0.75%), after three grids; the sum over
+  both levels meets 3% on each rail;
+- on the engine (`final-engine-10`): hold at the fiber inputs (-57.4 ps at
+  FF), the fiber input registers' port skew (99.0 ps at FF) and one clock
+  pin's slew, the scan enable slew at two clock gates, the routing and DRC
+  markers that followed from the ECO extracting before it wrote its
+  database (the stage writes first since), 6 wires missing from the GDS,
+  and the RTL check against the final netlist (2,657 registers differ, 71
+  without a partner), whose cause is not yet read;
+- the ECO's second round on extracted wires, then the whole sign-off, flat
+  timing, the clock report, the port budget record, the hand-off views and
+  release 1.0 on its result;
+- hold repair on the engine's input paths: the ECO now takes out balancing
+  delay that the routed clock made too long (51 buffers, the fiber input
+  registers about 107 ps earlier in its trial), but its repair timed the
+  merged clock nets on global routing's estimate and left -57.4 ps;
 - folding the repeated assertion guards of the tile's RTL into one module,
   which waits for the next tile build.
 
@@ -107,6 +106,7 @@ package is installed.
 |---|---|
 | `make ci` | the test command: model self-test, cases up to date, bench, coverage and mutants of both levels through `signoff`, four-state simulation, tile through global placement with its gates and floorplan check, early sign-off of both levels |
 | `make place-tile`, `make place-engine` | the flow of each level through global placement |
+| `make eco-engine` | the route stage's ECO again, from the database the stage kept from before it; `make final-engine` goes on from its result |
 | `make final-tile`, `make final-engine` | each level to GDS; the engine builds the tile first, and takes views of the globally routed tile up to its tree and the final views from its global routing on, so `make -j2 final-engine` runs the engine's first stages beside the tile's detailed routing; the finish step runs only when the routed database is newer than the GDS |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, then the project's own checks: floorplan and Vt targets, scan shift through every chain, four-state simulation of the netlists, flat timing in both modes at both corners, clock latency and skew per tile, and the tile port budget record |
 | `python3 model/generate_cases.py` | writes the bench's cases in tests/cases from the reference model |
