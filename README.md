@@ -20,8 +20,8 @@ whole `signoff run`. The engine's are from `final-engine-10` (the ECO stage of
 commit 1f6dd19 on `final-engine-9`'s routed database, whose tree comes from
 the flow of 22f6314 and its global routing from 51f5b17) and its whole
 `signoff run --record` (runs/signoff.csv). Flat timing, the clock report
-over both levels and the port budget record are still those of `flat-2`
-(33e2418, on `final-engine-7` and `final-tile-5`). Slack is at SS with 5%
+over both levels and the port budget record are from `flat-3` (c4c0fb3, on
+`final-engine-10` and `final-tile-7`). Slack is at SS with 5%
 OCV and 30 ps of setup uncertainty. Figures that rest on the SRAMs'
 typical-only views are estimates. The design is not signed off: the tile's
 `signoff run` gives SIGNOFF OPEN on its drop, and the engine's SIGNOFF FAIL.
@@ -52,11 +52,11 @@ typical-only views are estimates. The design is not signed off: the tile's
 | drop over both levels | at most 3% a rail | 0.79% + 1.73% = 2.52% VDD, 0.51% + 1.83% = 2.34% VSS | `final-tile-7`, `final-engine-10` sign-offs |
 | engine gate-level runs | all pass | pass | `final-engine-10` sign-off |
 | SLVT share, engine | at most 28% of cells | 6.4% of 25,214 cells | `final-engine-7` floorplan check |
-| flat timing, both modes and corners | no violation | func SS setup -38.3 ps (267 input endpoints), the rest pass | `flat-2` |
-| clock latency, engine pin to any sink | at most 595 ps | 571.8 ps | `flat-2` |
-| clock skew over both levels | at most 100 ps | 113.4 ps, open | `flat-2` |
-| eight tile clock pins | within 15 ps | 13.9 ps | `flat-2` |
-| tile port budget record | every port within budget | after the revision: `fib_close` 36.0 ps late, 3 inputs up to 15.0 ps early, open | `flat-1`, `flat-2` |
+| flat timing, both modes and corners | no violation | func SS setup -99.5 ps (`fib_data` into tiles 3 and 7), hold -30.8 ps at SS and -49.2 ps at FF on fiber inputs, open | `flat-3` |
+| clock latency, engine pin to any sink | at most 595 ps | 585.8 ps | `flat-3` |
+| clock skew over both levels | at most 100 ps | 115.5 ps (470.3 to 585.8 ps), open | `flat-3` |
+| eight tile clock pins | within 15 ps | 8.3 ps | `flat-3` |
+| tile port budget record | every port within budget | `fib_data` 114.5 ps late, four more up to 21.2 ps late, `res_request` 13.4 ps early at FF, open; `fib_close` now within | `flat-3` |
 | scan shift, every chain | all pass | tile 4 of 4, engine 36 of 36 chains | `shift-7` (netlists of `final-tile-5` and `final-engine-7`) |
 | four-state simulation, final netlists | no control output unknown after reset | pass | `four-state-7` |
 
