@@ -57,8 +57,8 @@ typical-only views are estimates. The design is not signed off: the tile's
 | clock skew over both levels | at most 100 ps | 115.5 ps (470.3 to 585.8 ps), open | `flat-3` |
 | eight tile clock pins | within 15 ps | 8.3 ps | `flat-3` |
 | tile port budget record | every port within budget | `fib_data` 114.5 ps late, four more up to 21.2 ps late, `res_request` 13.4 ps early at FF, open; `fib_close` now within | `flat-3` |
-| scan shift, every chain | all pass | tile 4 of 4, engine 36 of 36 chains | `shift-7` (netlists of `final-tile-5` and `final-engine-7`) |
-| four-state simulation, final netlists | no control output unknown after reset | pass | `four-state-7` |
+| scan shift, every chain | all pass | tile 4 of 4 (`shift-7`), engine 36 of 36 chains, 65,930 scan flops (`shift-8`) | `shift-7` (`final-tile-5`), `shift-8` (`final-engine-10`, `final-tile-7`) |
+| four-state simulation, final netlists | no control output unknown after reset | pass | `four-state-8` (`final-engine-10`, `final-tile-7`) |
 
 ## Status
 
