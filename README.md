@@ -79,9 +79,12 @@ Open, each with its figure in signoff/pending:
   FF), the fiber input registers' port skew (99.0 ps at FF) and one clock
   pin's slew, the scan enable slew at two clock gates, the routing and DRC
   markers that followed from the ECO extracting before it wrote its
-  database (the stage writes first since), 6 wires missing from the GDS,
-  and the RTL check against the final netlist (2,657 registers differ, 71
+  database (the stage writes first since), 254 M7 width markers in the
+  band not yet read, 6 wires missing from the GDS, and the RTL check against the final netlist (2,657 registers differ, 71
   without a partner), whose cause is not yet read;
+- flat timing (`flat-3`): setup -99.5 ps from the band's `fib_data[162]`
+  into tiles 3 and 7 through long placement buffers, the fiber input hold,
+  the skew over both levels (115.5 ps) and five tile input budgets late;
 - the ECO's second round on extracted wires, then the whole sign-off, flat
   timing, the clock report, the port budget record, the hand-off views and
   release 1.0 on its result;
