@@ -319,8 +319,8 @@ as densely.
      - 0.288 um every 5.4 um a rail, outside the tiles, joining the tiles'
        own M6 straps at their edges
    * - M7
-     - 1.0 um every 5.4 um a rail, the ``VSS`` and ``VDD`` straps of a pair
-       0.3 um apart, landing on the tiles' M6 straps
+     - 0.62 um every 5.4 um a rail, the ``VSS`` and ``VDD`` straps of a
+       pair 0.68 um apart, landing on the tiles' M6 straps
    * - M8, M9
      - 1.5 um every 5 um a rail, the two rails 2.5 um apart
 

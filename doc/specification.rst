@@ -645,7 +645,7 @@ down to the M1 and M2 rails and to each SRAM's M4 supply pins.
      - 0.288 um every 5.4 um a rail
    * - M7
      -
-     - 1.0 um every 5.4 um a rail, the VSS and VDD straps 0.3 um apart
+     - 0.62 um every 5.4 um a rail, the VSS and VDD straps 0.68 um apart
    * - M8, M9
      -
      - 1.5 um every 5 um a rail

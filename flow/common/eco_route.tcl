@@ -4,10 +4,13 @@
 # written as 5_2_route.odb). Parasitics are extracted from the routed wires
 # at both corners first, and the SDC as the flow reads it after the tree is
 # read after them, so that the port budgets' reference register is chosen on
-# the extracted clock arrivals. With SPGEMM_ECO_CLOCK_WINDOW set, balancing
+# the extracted clock arrivals; SPGEMM_ECO_BLOCK_BUDGET then adds the limits
+# that hold a hardened block's inputs to its port budget. Slew and
+# capacitance misses are repaired first. With
+# SPGEMM_ECO_CLOCK_WINDOW set, balancing
 # delay that the routed clock wires made too long is taken out
-# (eco_clock.tcl); the changed clock nets are then timed on global routing's
-# estimate, every other net on the extraction. Where hold misses the margin,
+# (eco_clock.tcl); the merged clock nets are then routed in detail and the
+# whole block extracted again. Where hold misses the margin,
 # or setup misses, the timing repair runs once more, with every cell that was
 # already placed locked, so that only the cells it adds or resizes move; then
 # the signal wires are destroyed and routed again along the guides of the
@@ -31,6 +34,10 @@ proc eco_report {label} {
   utl::info FLW 961 [format "ECO %s: setup %.1f ps (slow) %.1f ps (fast), hold %.1f ps (slow) %.1f ps (fast)." \
     $label $slow_setup $fast_setup $slow_hold $fast_hold]
   return [list [expr {min($slow_setup, $fast_setup)}] [expr {min($slow_hold, $fast_hold)}]]
+}
+
+proc eco_electrical {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
 proc eco_extract {} {
@@ -59,6 +66,19 @@ proc eco_route {} {
   read_sdc $::env(SPGEMM_SDC)
   set_propagated_clock [all_clocks]
   lassign [eco_report "before"] setup hold
+  if {[info exists ::env(SPGEMM_ECO_BLOCK_BUDGET)]} {
+    source $::env(SPGEMM_ECO_BLOCK_BUDGET)
+    lassign [eco_report "before, with the block budgets"] budget_setup hold
+    # A miss far past the 100 ps that flat timing showed means the limits
+    # are wrong, not the wires: the repair would then chase them for hours.
+    if {$budget_setup < -250} {
+      utl::warn FLW 966 [format "ECO: block budgets read %.1f ps; not held." $budget_setup]
+      read_sdc $::env(SPGEMM_SDC)
+      set_propagated_clock [all_clocks]
+    } else {
+      set setup $budget_setup
+    }
+  }
 
   global_route -start_incremental
   set trimmed 0
@@ -68,12 +88,17 @@ proc eco_route {} {
     set trimmed [eco_clock_trim $::env(SPGEMM_ECO_CLOCK_WINDOW) $late]
   }
   if {$trimmed > 0} {
+    # The merged clock nets are routed in detail and extracted before the
+    # repair: timed on global routing's estimate, final-engine-10's input
+    # clock gate feed read 4.8 fF against 24.2 fF routed, and hold at FF
+    # came out -53.8 ps after a repair to +15. Nothing else has moved, so
+    # the router lays only the nets without wires.
     global_route -end_incremental
-    estimate_parasitics -global_routing
-    eco_read_spef
+    detailed_route {*}$::all_args
+    eco_extract
     lassign [eco_report "after the clock trim"] setup hold
     global_route -start_incremental
-  } elseif {$hold >= $margin && $setup >= 0} {
+  } elseif {$hold >= $margin && $setup >= 0 && [eco_electrical] == 0} {
     global_route -end_incremental
     utl::info FLW 962 "ECO: nothing to repair."
     return
@@ -94,6 +119,14 @@ proc eco_route {} {
   # The route stage does not apply the flow's list of cells not to use, and
   # final-engine-10's repair took delay cells from it (HB4xp67 in RVT).
   set_dont_use $::env(DONT_USE_CELLS)
+  # Clock gates that the tree copied joined the scan enable's nets after the
+  # last repair of slew, and the route stage repairs none: final-engine-10's
+  # sign-off read 0.460 ns at two clock gates' SE pins against 0.32.
+  set misses [eco_electrical]
+  if {$misses > 0} {
+    utl::info FLW 967 "ECO: $misses slew and capacitance misses on the extracted wires; repairing them."
+    repair_design_helper
+  }
   set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
   unset_dont_use $delay_cells
   set sides [list -hold -hold_margin $margin]

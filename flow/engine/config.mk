@@ -46,6 +46,16 @@ export SPGEMM_ECO_HOLD_MARGIN = 15
 # takes out the balancing delay buffers that no sink below them needs, with
 # a window of this many ps above each sink's goal (flow/common/eco_clock.tcl).
 export SPGEMM_ECO_CLOCK_WINDOW = 10
+# The tiles' views leave their fiber inputs slack past the port budget that
+# the tile was signed off with: final-engine-10 read +4.8 ps of setup against
+# the views and -99.5 ps flat (flat-3), fib_data arriving 114.5 ps after its
+# 700 ps. The ECO holds each fiber and result request input of the tiles to
+# its budget (ps after the tile's mean sink latency, first match) on the
+# extracted wires and the final views; at global routing the same limits
+# swung the repair between -101 and -679 ps (final-engine-9), so they are
+# used nowhere else.
+export SPGEMM_ECO_BLOCK_BUDGET = $(SPGEMM_FLOW)/engine/tile_budget.tcl
+export SPGEMM_TILE_INPUT_BUDGETS = fib_data* 700 fib_pair_valid* 600 fib_close 540 fib_* 450 res_request 450
 
 # Slew on 18 to 34 signal pins a corner was over sign-off's 0.32 ns after
 # routing, worst 0.353 ns on a scan input (final-engine-6): repair leaves

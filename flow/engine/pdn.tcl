@@ -13,8 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 5.2 mV of the engine's drop lay in the M6 pins with the pair 5.4 um apart.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strap_width 1.0
-set strap_spacing 0.3
+# The kit's widest M7 is 0.64 um (M7.W.2): straps of 1.0 um gave 254 of
+# sign-off's DRC markers at final-engine-10. A strap of 0.62 um with 0.68 um
+# between the pair keeps each rail's centre line 0.65 um from the tile's.
+set strap_width 0.62
+set strap_spacing 0.68
 set strap_pitch 5.4
 set period [expr {round($strap_pitch * $dbu)}]
 
