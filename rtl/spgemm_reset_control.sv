@@ -42,12 +42,15 @@ module spgemm_reset_control (
   assign tile_release = ~reset_sample & (release_count >= TILE_RELEASE);
   assign core_release = ~reset_sample & (release_count >= CORE_RELEASE);
 
-  // one register per tile, placed near its tile
-  always_ff @(posedge clk) begin
-    tile_reset <= {8{~tile_release}};
+  // One register per tile, placed near its tile. Synthesis merges registers
+  // with equal inputs, so each one is kept.
+  for (genvar t = 0; t < 8; t++) begin : g_tile_reset
+    (* keep *) always_ff @(posedge clk) begin
+      tile_reset[t] <= ~tile_release;
+    end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     distributor_reset <= ~core_release;
     collector_reset   <= ~core_release;
     register_reset    <= ~core_release;
