@@ -488,6 +488,13 @@ is on the west edge in the band, the result output on the east edge in the
 band, and the AXI4-Lite port, the clocks, the resets and the scan ports on
 the south edge, with ``clk`` near its centre.
 
+The distributor's band register (the ``fib_*`` registers and their clock
+gate) drives the fiber inputs of all eight tiles, so it stands in a fence
+24 um wide at the centre of the band. Placed freely, it sat at the band's
+west end beside its own inputs, and ``fib_data`` crossed about 600 um of band
+to tiles 3 and 7 and arrived 114.5 ps after its budget (``flat-3``). From the
+centre the farthest tile pin lies about 340 um away.
+
 Tile signals use M1 to M6, engine signals M1 to M7, and M8 and M9 carry only
 power.
 
@@ -610,6 +617,15 @@ middle of the band. Each clock gate whose enable is formed more than 50 um
 away therefore gets its own copy of that logic (the last gate with more than
 one input and the inverters after it), placed beside it before timing repair
 (``gate_enable.tcl``).
+
+A clock gate whose registers stand in two groups more than 100 um apart, each
+of at least 8 registers, is copied before the tree is built, and each copy is
+placed at the centre of its own group. Without the copy the builder hung the
+distributor's input registers in the middle of the band on a branch that ran
+70 um west and back, and two of its stages took 67 and 91 ps on the routed
+wires, which set the port skew of ``final-engine-10``. Since the band
+register stands in its fence, the input registers form one group, and in
+``final-engine-11`` no gate was copied.
 
 The top's cells fill 7% of the engine's free area. They are placed at a
 target density of 0.35, since at 0.60 the cells near the east edge packed to

@@ -63,9 +63,13 @@ def tile_points(args):
     m6 = stripes(ROOT / "flow/tile/pdn.tcl")["M6"]
     m7 = stripes(ROOT / "flow/engine/pdn.tcl")["M7"]
 
+    # pdngen may run a strap past the core edge up to the die's (the VDD straps
+    # of final-tile-8 end 30 nm past it), which moves no landing
     rows = centres(margin, height - margin, m6, m6["offset"])
-    expected = {rail: sorted((margin, y - m6["width"] // 2, width - margin, y + m6["width"] // 2) for y in rows[rail]) for rail in RAILS}
-    if expected != lef_pins(args.tile_lef, "M6"):
+    expected = {rail: sorted((y - m6["width"] // 2, y + m6["width"] // 2) for y in rows[rail]) for rail in RAILS}
+    pins = lef_pins(args.tile_lef, "M6")
+    spans = all(x1 == margin and width - margin <= x2 <= width for rail in RAILS for x1, _, x2, _ in pins[rail])
+    if not spans or expected != {rail: sorted((y1, y2) for _, y1, _, y2 in pins[rail]) for rail in RAILS}:
         sys.exit("%s: the M6 supply pins differ from flow/tile/pdn.tcl's straps" % args.tile_lef)
 
     # Same rule as flow/engine/pdn.tcl: the tile's centre line lies midway

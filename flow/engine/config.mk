@@ -76,6 +76,9 @@ export PLACE_DENSITY = 0.35
 # the placer's own congestion estimate, so routability is judged at global
 # routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(SPGEMM_FLOW)/engine/band_region.tcl
+export SPGEMM_BAND_REGISTERS = u_distributor.fib_* u_distributor.u_band_gate.*
+export SPGEMM_BAND_REGION_WIDTH = 24
 export POST_GLOBAL_PLACE_TCL = $(SPGEMM_FLOW)/common/scan_stitch.tcl
 export SPGEMM_SCAN_CHAINS = 32 33 34 35
 export SPGEMM_SCAN_CLOCK_CHAINS = s_axil_aclk:35
@@ -84,6 +87,9 @@ export SPGEMM_SCAN_CLOCK_CHAINS = s_axil_aclk:35
 # tiles' mean sink latency, which their views carry beside them, sets the
 # reference of their port budgets
 export SPGEMM_CLOCK_PORTS = clk s_axil_aclk
+export PRE_CTS_TCL = $(SPGEMM_FLOW)/engine/pre_cts.tcl
+export SPGEMM_GATE_SPLIT_DISTANCE = 100
+export SPGEMM_GATE_SPLIT_MINIMUM = 8
 SPGEMM_TILE_LATENCY = $(shell cat $(SPGEMM_TILE_VIEWS)/spgemm_tile_clock_latency.txt 2>/dev/null)
 export SPGEMM_CLOCK_BLOCKS = spgemm_tile $(or $(SPGEMM_TILE_LATENCY),0)
 export SPGEMM_CLOCK_TRUNK = $(SPGEMM_FLOW)/engine/clock_trunk.tcl
@@ -128,6 +134,6 @@ export SPGEMM_GATE_ENABLE_DISTANCE = 50
 # restart a stage when its own scripts change
 SPGEMM_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)
 $(SPGEMM_RESULTS)/2_1_floorplan.odb: $(SPGEMM_ENGINE_SIZE) $(POST_FLOORPLAN_TCL) $(FOOTPRINT_TCL)
-$(SPGEMM_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(SPGEMM_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
 $(SPGEMM_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SPGEMM_CLOCK_BALANCE) $(SPGEMM_CLOCK_TRUNK) $(SPGEMM_SDC) \
   $(SPGEMM_BLOCK_BUDGET)
