@@ -169,6 +169,14 @@ eco-engine:
 	$(ENGINE) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco \
 	  SPGEMM_ECO_SOURCE=$(abspath $(ENGINE_RESULTS))/5_2_route_before_eco.odb
 
+# The last setup and slew misses of the routed engine, by swapping cells to
+# SLVT in place (flow/engine/eco_vt.tcl), timed on sign-off's parasitics of
+# the same layout; make final-engine then goes on from the result.
+.PHONY: eco-vt-engine
+eco-vt-engine:
+	$(ENGINE) run RUN_SCRIPT=$(abspath flow/engine/eco_vt.tcl) RUN_LOG_NAME_STEM=5_2_route_vt \
+	  SPGEMM_ECO_SIGNOFF=$(abspath $(SIGNOFF_ENGINE_OUT)) SPGEMM_ECO_VT_MARGIN=5
+
 # The legalization that final-engine-7 needed after its route stage, whose
 # ECO had locked the cells it resized (the ECO now moves them itself): run
 # between the route stage and the filler step, as that run did.

@@ -1,0 +1,82 @@
+# Last setup and slew misses on the routed engine, fixed without new wires:
+# the cells on each failing path, and the drivers of pins over the slew
+# limit, take the SLVT cell of the same size, which has the same footprint
+# and pins. Timing and slew come from sign-off's parasitics and reports of
+# the same layout (SPGEMM_ECO_SIGNOFF).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_vt.odb
+
+set ::clock_tree_built 1
+read_spef -corner slow $::env(SPGEMM_ECO_SIGNOFF)/parasitics/SS.spef
+read_spef -corner fast $::env(SPGEMM_ECO_SIGNOFF)/parasitics/FF.spef
+read_sdc $::env(SPGEMM_SDC)
+set_propagated_clock [all_clocks]
+
+proc vt_report {label} {
+  utl::info FLW 981 [format "VT swap %s: setup %.1f ps (slow), hold %.1f ps (slow) %.1f ps (fast)." $label \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+}
+
+proc vt_swap {inst} {
+  set name [get_property [get_lib_cells -of_objects $inst] name]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+    return 0
+  }
+  set cells [get_lib_cells -quiet */$faster]
+  if {[llength $cells] == 0} {
+    return 0
+  }
+  utl::info FLW 983 "VT swap: [get_full_name $inst] $name to $faster."
+  replace_cell $inst [lindex $cells 0]
+  return 1
+}
+
+vt_report "before"
+set swapped 0
+
+# cells of the data path of every endpoint under the margin
+set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(SPGEMM_ECO_VT_MARGIN) \
+  -group_path_count 1000 -endpoint_path_count 1]
+proc vt_sequential {pin} {
+  if {[get_cells -quiet -of_objects $pin] eq ""} {
+    return 1
+  }
+  set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  return [regexp {^(SDF|DFF|ICG|fakeram|spgemm_tile)} $cell]
+}
+
+foreach path_end $paths {
+  # the data path starts after the launching register or port
+  set pins [[$path_end path] pins]
+  set start 0
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    if {[vt_sequential [lindex $pins $i]]} {
+      set start [expr {$i + 1}]
+    }
+  }
+  foreach pin [lrange $pins $start end] {
+    if {[get_property $pin direction] ne "output"} continue
+    incr swapped [vt_swap [get_cells -of_objects $pin]]
+  }
+}
+
+# the driver of each pin over the slew limit in sign-off's report
+set report [open $::env(SPGEMM_ECO_SIGNOFF)/timing/func/SS/max_slew.rpt]
+set drivers {}
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+}
+close $report
+foreach name [dict keys $drivers] {
+  incr swapped [vt_swap [get_cells $name]]
+}
+
+vt_report "after"
+utl::info FLW 982 "VT swap: $swapped cells."
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
