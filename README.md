@@ -15,85 +15,82 @@ and the ports and registers in [doc/interface.rst](doc/interface.rst).
 ## Targets and results
 
 Figures come from the runs named in [runs/README.rst](runs/README.rst), with
-W = 3. The tile's figures are from `final-tile-7` (commit 0edea40) and its
-whole `signoff run`. The engine's are from `final-engine-10` (the ECO stage of
-commit 1f6dd19 on `final-engine-9`'s routed database, whose tree comes from
-the flow of 22f6314 and its global routing from 51f5b17) and its whole
-`signoff run --record` (runs/signoff.csv). Flat timing, the clock report
-over both levels and the port budget record are from `flat-3` (c4c0fb3, on
-`final-engine-10` and `final-tile-7`). Slack is at SS with 5%
-OCV and 30 ps of setup uncertainty. Figures that rest on the SRAMs'
-typical-only views are estimates. The design is not signed off: the tile's
-`signoff run` gives SIGNOFF OPEN on its drop, and the engine's SIGNOFF FAIL.
+W = 3. The tile's figures are from `final-tile-8` (commit a5cf139, the
+inputs of `final-tile-7`, with the same figures) and its whole `signoff run
+--record`. The engine's are from `final-engine-12` (the flow of 6ba2eb7 to
+its routed database, `final-engine-11`, then the in-place SLVT swap of
+de81d10) and its whole `signoff run --record` (runs/signoff.csv). Flat
+timing, the clock report over both levels and the port budget record are
+from `flat-5` (de81d10, on `final-engine-12` and `final-tile-8`). Slack is
+at SS with 5% OCV and 30 ps of setup uncertainty. Figures that rest on the
+SRAMs' typical-only views are estimates. The design is not signed off: the
+tile's `signoff run` gives SIGNOFF OPEN on its drop, and the engine's
+verdict is in the table.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | input rate, workload | at least 950 beats per 1,000 cycles | 1,000 | `bench` |
 | products, workload | at least 80% of 8 W a cycle | 21,416 per 1,000 cycles (89%) | `bench` |
-| bench runs | all pass | 15 of 15 on the RTL | engine sign-off, bench only (commit 2c31e7c) |
-| mutants, engine and tile | 26 of 30, 14 of 20 in control | engine 29 of 30 and 15 of 20; tile 96.7% and 80% | engine sign-off, bench only; `final-tile-7` sign-off |
-| coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | same runs |
-| tile cells | planned 26,000 | 35,791 synthesized, 44,821 placed | `final-tile-7` |
-| tile outline | 52% starting utilization | 161.1 x 149.0 um (24,008 um2), 51.7% at start, 56.8% routed | `final-tile-7` |
-| tile setup and hold, both modes | no violation | +14.8 ps at SS, +5.4 ps at FF | `final-tile-7` sign-off |
-| tile DRC, LVS, equivalence, gate-level runs | clean | pass | `final-tile-7` sign-off |
-| tile clock | slew at most 60 ps | latency 268.0 ps, skew 39.4 ps, slew 54.7 ps, port skew 17.9 ps | `final-tile-7` sign-off |
-| tile power | (estimate) | 74.7 mW at the workload | `final-tile-7` sign-off |
-| tile static IR drop | at most 0.75% | 0.79% VDD, 0.51% VSS, open | `final-tile-7` sign-off |
-| SLVT share, tile | at most 28% of cells | 6.7% of 44,821 cells, every flop on its chain | `final-tile-7` floorplan check |
-| engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-10` sign-off |
-| engine routing | no overflow, no DRC | 0 overflow (12.1%, global routing of `final-engine-9`), 0 router markers in the flow; sign-off: 17,033 Min_Area markers on M2 and more on M3 to M6, 17,259 DRC markers in 483 windows and 6 wires missing from the GDS, open | `final-engine-10` sign-off |
-| engine setup, SS | no violation | +4.8 ps | `final-engine-10` sign-off |
-| engine hold | no violation | -57.4 ps at FF on 284 fiber input paths, -17.5 ps at SS, open | `final-engine-10` sign-off |
-| engine slew and load limits | no violation | 7 pins over 0.32 ns at SS (scan enable of two clock gates, 0.460 ns), open | `final-engine-10` sign-off |
-| engine port register skew | at most 50 ps | 78.6 ps at SS, 99.0 ps at FF, on the fiber input registers, open; clock slew 158.9 ps at TT on `in_last`, open | `final-engine-10` sign-off |
-| engine RTL against the final netlist | equal | 2,657 of 3,678 registers differ, 71 without a partner, open | `final-engine-10` sign-off |
-| engine static IR drop | at most 2.25% | 1.73% VDD, 1.83% VSS at 604.2 mW | `final-engine-10` sign-off |
-| drop over both levels | at most 3% a rail | 0.79% + 1.73% = 2.52% VDD, 0.51% + 1.83% = 2.34% VSS | `final-tile-7`, `final-engine-10` sign-offs |
-| engine gate-level runs | all pass | pass | `final-engine-10` sign-off |
-| SLVT share, engine | at most 28% of cells | 6.4% of 25,214 cells | `final-engine-7` floorplan check |
-| flat timing, both modes and corners | no violation | func SS setup -99.5 ps (`fib_data` into tiles 3 and 7), hold -30.8 ps at SS and -49.2 ps at FF on fiber inputs, open | `flat-3` |
-| clock latency, engine pin to any sink | at most 595 ps | 585.8 ps | `flat-3` |
-| clock skew over both levels | at most 100 ps | 115.5 ps (470.3 to 585.8 ps), open | `flat-3` |
-| eight tile clock pins | within 15 ps | 8.3 ps | `flat-3` |
-| tile port budget record | every port within budget | `fib_data` 114.5 ps late, four more up to 21.2 ps late, `res_request` 13.4 ps early at FF, open; `fib_close` now within | `flat-3` |
-| scan shift, every chain | all pass | tile 4 of 4 (`shift-7`), engine 36 of 36 chains, 65,930 scan flops (`shift-8`) | `shift-7` (`final-tile-5`), `shift-8` (`final-engine-10`, `final-tile-7`) |
-| four-state simulation, final netlists | no control output unknown after reset | pass | `four-state-8` (`final-engine-10`, `final-tile-7`) |
+| bench runs | all pass | 15 of 15 on the RTL | `final-engine-12` sign-off |
+| mutants, engine and tile | 26 of 30, 14 of 20 in control | pass at both levels | `final-engine-12` and `final-tile-8` sign-offs |
+| coverage, both levels | 90% of lines and branches | pass at both levels | same runs |
+| tile cells | planned 26,000 | 35,801 synthesized, 44,821 placed | `final-tile-8` |
+| tile outline | 52% starting utilization | 161.1 x 149.0 um (24,008 um2), 51.7% at start, 56.8% routed | `final-tile-8` |
+| tile setup and hold, both modes | no violation | +14.8 ps at SS, +5.4 ps at FF | `final-tile-8` sign-off |
+| tile DRC, LVS, equivalence, RTL, gate-level runs | clean | pass | `final-tile-8` sign-off |
+| tile clock | slew at most 60 ps | latency 268.0 ps, skew 39.4 ps, slew 54.7 ps, port skew 17.9 ps | `final-tile-8` sign-off |
+| tile power | (estimate) | 74.7 mW at the workload | `final-tile-8` sign-off |
+| tile static IR drop | at most 0.75% | 0.79% VDD, 0.51% VSS, open | `final-tile-8` sign-off |
+| SLVT share, tile | at most 28% of cells | 6.7% of 44,821 cells, every flop on its chain | `final-tile-8` floorplan check |
+| engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-12` sign-off |
+| engine routing | no overflow, no DRC | 0 overflow (13.6%), 0 router markers; routing and LVS pass; DRC: see the sign-off record | `final-engine-12` sign-off |
+| engine setup and hold, both modes | no violation | pass at every corner (hold +13.8 ps at FF) | `final-engine-12` sign-off |
+| engine slew and load limits | no violation | 1 pin over 0.32 ns (0.358 ns at a south-edge port buffer), open | `final-engine-12` sign-off |
+| engine clock, port register skew | at most 50 ps, slew 60 ps | pass | `final-engine-12` sign-off |
+| engine RTL against the final netlist | equal | pass | `final-engine-12` sign-off |
+| engine static IR drop | at most 2.25% | 2.21% VDD, 2.24% VSS | `final-engine-12` sign-off |
+| drop over both levels | at most 3% a rail | 0.79% + 2.21% = 3.00% VDD (just over), 0.51% + 2.24% = 2.75% VSS | `final-tile-8`, `final-engine-12` sign-offs |
+| engine gate-level runs | all pass | pass | `final-engine-12` sign-off |
+| SLVT share, engine | at most 28% of cells | 5.9% of 20,304 cells | `final-engine-12` floorplan check |
+| flat timing, both modes and corners | no violation | pass (func setup +9.0 ps at SS, hold +2.4 ps at SS, +10.2 ps at FF); against the neighbours' registers setup -70.3 ps (`m_axis_result_tready`), hold -56.4 ps at SS and -77.8 ps at FF (`s_axil_rdata`), open | `flat-5` |
+| clock latency, engine pin to any sink | at most 595 ps | 522.9 ps | `flat-5` |
+| clock skew over both levels | at most 100 ps | 72.0 ps at SS, 82.8 ps at FF | `flat-5` |
+| eight tile clock pins | within 15 ps | 19.6 ps, open (the trunk's centre buffer legalized 12 um east) | `flat-5` |
+| tile port budget record | every port within budget | see runs/README.rst (`flat-5`) | `flat-5` |
+| scan shift, every chain | all pass | tile 4 of 4, engine 36 of 36 | `shift-9` (`final-engine-12`, `final-tile-8`) |
+| four-state simulation, final netlists | no control output unknown after reset | pass | `four-state-9` (`final-engine-12`, `final-tile-8`) |
 
 ## Status
 
 Closed: the specification, interface and review table, the reference model
 and its cases, the full-size RTL of both levels, the engine testbench,
 mutants and coverage, constraints by mode, the flow of both levels with
-floorplans, power grids, scan chains, clock trees and an ECO stage after
-detailed routing, the tile routed to GDS with a whole `signoff run` that
-passes every check but its static drop, and the scripts for flat timing, the
-clock report, the port budget records, the drop split by layer and the
-hand-off views with their checks. `make signoff` chains all of it.
+floorplans, power grids, scan chains, clock trees, an ECO stage after
+detailed routing and an in-place SLVT swap stage, the tile routed to GDS
+with a whole `signoff run` that passes every check but its static drop, the
+engine routed to GDS with setup, hold, clocks, RTL, routing, LVS and drop
+passing at sign-off, and the scripts for flat timing, the clock report, the
+port budget records, the drop split by layer and the hand-off views with
+their checks. `make signoff` chains all of it.
 
 Open, each with its figure in signoff/pending:
 
-- the tile's drop (0.79% against 0.75%), after three grids; the sum over
-  both levels meets 3% on each rail;
-- on the engine (`final-engine-10`): hold at the fiber inputs (-57.4 ps at
-  FF), the fiber input registers' port skew (99.0 ps at FF) and one clock
-  pin's slew, the scan enable slew at two clock gates, the routing and DRC
-  markers that followed from the ECO extracting before it wrote its
-  database (the stage writes first since), 254 M7 width markers in the
-  band not yet read, 6 wires missing from the GDS, and the RTL check against the final netlist (2,657 registers differ, 71
-  without a partner), whose cause is not yet read;
-- flat timing (`flat-3`): setup -99.5 ps from the band's `fib_data[162]`
-  into tiles 3 and 7 through long placement buffers, the fiber input hold,
-  the skew over both levels (115.5 ps) and five tile input budgets late;
-- the ECO's second round on extracted wires, then the whole sign-off, flat
-  timing, the clock report, the port budget record, the hand-off views and
-  release 1.0 on its result;
-- hold repair on the engine's input paths: the ECO now takes out balancing
-  delay that the routed clock made too long (51 buffers, the fiber input
-  registers about 107 ps earlier in its trial), but its repair timed the
-  merged clock nets on global routing's estimate and left -57.4 ps;
+- the tile's drop (0.79% against 0.75%), after three grids; with the
+  engine's 2.21% the sum over both levels is 3.00% on VDD, just over 3%,
+  since the engine's M7 straps were narrowed to the kit's maximum width
+  (0.62 um, from 1.0 um, which broke M7.W.2) and its drop rose from 1.73%;
+- on the engine (`final-engine-12`): one pin over the slew limit (a port
+  buffer's weak driver, which needs a larger cell and a new route), and the
+  DRC result of the sign-off record;
+- flat timing against the neighbours' registers (setup -70.3 ps on
+  `m_axis_result_tready`, hold -56.4 ps and -77.8 ps on `s_axil_rdata`),
+  the spread of the eight tile clock pins (19.6 ps against 15), and the
+  tile input budgets still missed in `flat-5`;
+- the hand-off views and release 1.0 on a signed-off result;
 - folding the repeated assertion guards of the tile's RTL into one module,
-  which waits for the next tile build.
+  which waits for the next tile build. The bench's AXI4-Lite write and read
+  response tasks repeat each other's shape on different channels and were
+  left as two tasks.
 
 ## Tools
 
