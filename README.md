@@ -49,7 +49,7 @@ SIGNOFF OPEN on one pin's slew and on the tile's open run (`levels`).
 | engine clock, port register skew | at most 50 ps, slew 60 ps | pass | `final-engine-12` sign-off |
 | engine RTL against the final netlist | equal | pass | `final-engine-12` sign-off |
 | engine static IR drop | at most 2.25% | 2.21% VDD, 2.24% VSS | `final-engine-12` sign-off |
-| drop over both levels | at most 3% a rail | 0.79% + 2.21% = 3.00% VDD (just over), 0.51% + 2.24% = 2.75% VSS | `final-tile-8`, `final-engine-12` sign-offs |
+| drop over both levels | at most 3% a rail | 0.791% + 2.212% = 3.003% VDD (just over), 0.51% + 2.24% = 2.75% VSS | `final-tile-8`, `final-engine-12` sign-offs |
 | engine gate-level runs | all pass | pass | `final-engine-12` sign-off |
 | SLVT share, engine | at most 28% of cells | 5.9% of 20,304 cells | `final-engine-12` floorplan check |
 | flat timing, both modes and corners | no violation | pass (func setup +9.0 ps at SS, hold +2.4 ps at SS, +10.2 ps at FF); against the neighbours' registers setup -70.3 ps (`m_axis_result_tready`), hold -56.4 ps at SS and -77.8 ps at FF (`s_axil_rdata`), open | `flat-5` |
@@ -76,7 +76,7 @@ their checks. `make signoff` chains all of it.
 Open, each with its figure in signoff/pending:
 
 - the tile's drop (0.79% against 0.75%), after three grids; with the
-  engine's 2.21% the sum over both levels is 3.00% on VDD, just over 3%,
+  engine's 2.212% the sum over both levels is 3.003% on VDD, just over 3%,
   since the engine's M7 straps were narrowed to the kit's maximum width
   (0.62 um, from 1.0 um, which broke M7.W.2) and its drop rose from 1.73%;
 - on the engine (`final-engine-12`): one pin over the slew limit (a port
