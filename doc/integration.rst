@@ -375,25 +375,23 @@ tile's M6 supply pins.
      - ``VSS`` (estimate)
    * - Engine grid, feed points to landings and the top's cells
      - 2.25%
-     - 1.74% (grid trial)
-     - 1.83% (grid trial)
+     - 2.212%
+     - 2.241%
    * - Tile, landings to cells
      - 0.75%
-     - 0.79%
-     - 0.51%
+     - 0.791%
+     - 0.514%
    * - Sum
      - 3%
-     - 2.53%
-     - 2.34%
+     - 3.003%
+     - 2.755%
 
-The tile's drop comes from the sign-off of ``final-tile-7`` and misses its
-share on ``VDD``, which is listed as open. The engine's current grid has no
-sign-off figure yet. Its drop comes from a trial that built the current grid
-again on the routed database of ``final-engine-7`` and solved it outside the
-flow with sign-off's resistances, sources and power. The sign-off of
-``final-engine-7`` itself, on its previous mesh of 1.8 um straps every
-10 um, read 3.97% and 4.15%. The sums add the tile's sign-off figures to the
-engine's trial.
+The figures come from the sign-offs of ``final-engine-12`` and
+``final-tile-8``. The tile misses its share on ``VDD``, and the sum on
+``VDD`` lies 0.003 points over 3%. Both are listed as open. The engine's M7
+straps are 0.62 um wide, the kit's widest M7 being 0.64 um. With straps of
+1.0 um the engine read 1.73% and 1.83% (``final-engine-10``), but those
+straps broke the width rule.
 
 Scan
 ----

@@ -709,6 +709,10 @@ Both grids were tried by building them again on the routed databases of
 ``final-tile-5`` and ``final-engine-7`` and solving with sign-off's
 resistances, sources and power: the tile read 0.51% and 0.54%, the engine
 1.74% and 1.83%, a sum of 2.25% and 2.37% against 3% a rail.
+The M7 straps were then narrowed from 1.0 to 0.62 um, since the kit's
+widest M7 is 0.64 um. On the routed ``final-engine-12`` the engine reads
+2.212% and 2.241%, and with the tile's 0.791% and 0.514% the sum is 3.003%
+on VDD and 2.755% on VSS. The VDD sum is open.
 
 Scan and clock gating
 ---------------------
