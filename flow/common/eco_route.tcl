@@ -135,6 +135,12 @@ proc eco_route {} {
   }
   repair_timing {*}$sides -skip_gate_cloning -skip_pin_swap -verbose
   set_dont_use $delay_cells
+  # The hold buffers load the nets they join: after final-engine-12's ECO a
+  # BUFx2 that fed a port buffer 38 um away read 0.358 ns of slew at
+  # sign-off against 0.32. Slew is repaired again before the wires are laid,
+  # with the flow's margin, which also finds the pins near the limit.
+  utl::info FLW 968 "ECO: [eco_electrical] slew and capacitance misses after the timing repair; repairing with the margin."
+  repair_design_helper
   # A resized cell stays locked in place with its larger footprint, which at
   # final-engine-7 overlapped its neighbours in 7 places: the legalization
   # moves resized cells as well as new ones.

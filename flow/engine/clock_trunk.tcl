@@ -21,6 +21,20 @@ proc trunk_buffer {name x y input} {
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
+  # A trunk buffer inside an exclusive fence joins the fence's group, or the
+  # legalizer moves it out: the band register's fence put the centre buffer
+  # 12 um east at the fence edge, and the eight tile pins spread 19.6 ps
+  # (flat-5).
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        foreach group [$region getGroups] {
+          $group addInst $inst
+        }
+        utl::info FLW 946 "Clock trunk buffer $name held in the fence [$region getName]."
+      }
+    }
+  }
   return $output
 }
 
