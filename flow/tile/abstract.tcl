@@ -36,14 +36,15 @@ if {$corner eq "slow"} {
 }
 
 # The engine balances its own registers to the mean latency of the tile's
-# sinks, which is written beside the views.
-if {$corner eq "slow" && [string index $stage 0] >= 4} {
+# sinks, which is written beside the views; the fast corner's mean holds the
+# early edge of the tile's port budget (flow/engine/tile_budget.tcl).
+if {$corner in {slow fast} && [string index $stage 0] >= 4} {
   set sinks [all_registers -clock_pins]
   set total 0.0
   foreach pin $sinks {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]}]
   }
-  set latency [open $out/$::env(DESIGN_NAME)_clock_latency.txt w]
+  set latency [open $out/$::env(DESIGN_NAME)_clock_latency[expr {$corner eq "slow" ? "" : "_$corner"}].txt w]
   puts $latency [format %.1f [expr {$total / [llength $sinks]}]]
   close $latency
 }
