@@ -56,6 +56,10 @@ export SPGEMM_ECO_CLOCK_WINDOW = 10
 # used nowhere else.
 export SPGEMM_ECO_BLOCK_BUDGET = $(SPGEMM_FLOW)/engine/tile_budget.tcl
 export SPGEMM_TILE_INPUT_BUDGETS = fib_data* 700 fib_pair_valid* 600 fib_close 540 fib_* 450 res_request 450
+export SPGEMM_TILE_EARLY_BUDGETS = fib_* 0 res_request 0 rst_n 0
+export SPGEMM_TILE_BUDGET_MARGIN = 10 5
+SPGEMM_TILE_LATENCY_FAST = $(shell cat $(SPGEMM_TILE_VIEWS)/spgemm_tile_clock_latency_fast.txt 2>/dev/null)
+export SPGEMM_TILE_LATENCY_FAST
 
 # Slew on 18 to 34 signal pins a corner was over sign-off's 0.32 ns after
 # routing, worst 0.353 ns on a scan input (final-engine-6): repair leaves
