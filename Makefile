@@ -157,9 +157,20 @@ grt-engine: cts-engine abstract-tile
 route-engine: grt-engine
 	$(ENGINE) route
 
+# After the finish, sign-off's timing of the finished engine gives the last
+# setup and slew misses, which the SLVT swap (eco-vt-engine) takes in place;
+# if it changed a cell, the finish runs again. The stamp marks a route stage
+# whose swap has run.
+ENGINE_VT_STAMP = $(ENGINE_RESULTS)/5_2_route_vt.stamp
+ENGINE_VT_SIGNOFF = $(ENGINE_WORK)/vt-signoff/spgemm_engine
+
 final-engine: route-engine
 	@if [ $(ENGINE_RESULTS)/6_final.gds -nt $(ENGINE_RESULTS)/5_route.odb ]; then echo "engine GDS up to date"; \
 	  else $(ENGINE) finish; fi
+	@if [ $(ENGINE_VT_STAMP) -nt $(ENGINE_RESULTS)/5_2_route_before_eco.odb ]; then echo "engine SLVT swap up to date"; else \
+	  signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_VT_SIGNOFF) && \
+	  $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && touch $(ENGINE_VT_STAMP) && \
+	  if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) finish; fi; fi
 
 # The ECO of the route stage again, from the database that the stage kept
 # from before it (flow/common/eco_route.tcl); make route-engine then goes on
@@ -171,7 +182,7 @@ eco-engine:
 
 # The last setup and slew misses of the routed engine, by swapping cells to
 # SLVT in place (flow/engine/eco_vt.tcl), timed on sign-off's parasitics of
-# the same layout; make final-engine then goes on from the result.
+# the same layout; make final-engine runs it after the finish.
 .PHONY: eco-vt-engine
 eco-vt-engine:
 	$(ENGINE) run RUN_SCRIPT=$(abspath flow/engine/eco_vt.tcl) RUN_LOG_NAME_STEM=5_2_route_vt \
@@ -276,9 +287,11 @@ four-state-netlist: $(SCAN_ENGINE_NETLIST) $(SCAN_TILE_NETLIST)
 	NETLISTS="$(SCAN_ENGINE_NETLIST) $(SCAN_TILE_NETLIST)" FOUR_STATE_OUT=$(SCAN_WORK)/four-state bash tb/four_state.sh
 
 # feed points of both levels' drop analysis, written from the outlines
-.PHONY: power-sources
-power-sources: abstract-tile floorplan-engine
+.PHONY: power-sources power-sources-tile
+power-sources-tile: abstract-tile
 	$(PYTHON) scripts/power_sources.py tile --tile-lef $(TILE_RESULTS)/spgemm_tile.lef --out signoff/spgemm_tile.power.toml
+
+power-sources: power-sources-tile floorplan-engine
 	$(PYTHON) scripts/power_sources.py engine --size $(ENGINE_WORK)/$(ENGINE_VARIANT)/engine_size.mk --out signoff/spgemm_engine.power.toml
 
 # floorplan, scan and Vt targets held on the routed databases
@@ -292,10 +305,15 @@ check-floorplan-engine-final: final-engine $(ENGINE_WORK)/$(ENGINE_VARIANT)/sett
 	  --placed $(ENGINE_RESULTS)/6_final.odb --settings $(ENGINE_WORK)/$(ENGINE_VARIANT)/settings.txt --chains 32 33 34 35
 
 # Both levels to GDS, then the whole sign-off of each and the project's own
-# checks across them. It takes hours and runs outside CI.
-.PHONY: signoff
+# checks across them. It takes hours and runs outside CI. The tile's
+# sign-off can run beside the engine's route stage: make signoff-tile, then
+# make signoff SIGNOFF_LEVELS=engine (scripts/run_signoff.sh).
+.PHONY: signoff signoff-tile
 signoff: final-engine power-sources
 	bash scripts/run_signoff.sh
+
+signoff-tile: final-tile power-sources-tile
+	SIGNOFF_LEVELS=tile bash scripts/run_signoff.sh
 
 # flat timing of both levels, on sign-off's layouts and parasitics; run with
 # make -k -j2 so that one miss does not stop the other cases

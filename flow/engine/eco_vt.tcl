@@ -79,4 +79,7 @@ foreach name [dict keys $drivers] {
 
 vt_report "after"
 utl::info FLW 982 "VT swap: $swapped cells."
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# an unchanged database is not written, so that the finish does not run again
+if {$swapped > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
