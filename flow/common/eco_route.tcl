@@ -79,6 +79,12 @@ proc eco_route {} {
       set setup $budget_setup
     }
   }
+  # SPGEMM_ECO_PORT_HOLD adds the limits that hold the outputs at the
+  # neighbours' registers.
+  if {[info exists ::env(SPGEMM_ECO_PORT_HOLD)]} {
+    source $::env(SPGEMM_ECO_PORT_HOLD)
+    lassign [eco_report "with the neighbours' hold"] setup hold
+  }
 
   global_route -start_incremental
   set trimmed 0

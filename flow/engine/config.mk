@@ -60,6 +60,11 @@ export SPGEMM_TILE_EARLY_BUDGETS = fib_* 0 res_request 0 rst_n 0
 export SPGEMM_TILE_BUDGET_MARGIN = 10 5
 SPGEMM_TILE_LATENCY_FAST = $(shell cat $(SPGEMM_TILE_VIEWS)/spgemm_tile_clock_latency_fast.txt 2>/dev/null)
 export SPGEMM_TILE_LATENCY_FAST
+# The ECO also holds the outputs at the neighbours' registers, 595 ps after
+# the clock pin at SS, scaled to FF (flow/engine/neighbour_hold.tcl).
+export SPGEMM_ECO_PORT_HOLD = $(SPGEMM_FLOW)/engine/neighbour_hold.tcl
+export SPGEMM_NEIGHBOUR_LATENCY = 595
+export SPGEMM_NEIGHBOUR_HOLD_MARGIN = 5
 
 # Slew on 18 to 34 signal pins a corner was over sign-off's 0.32 ns after
 # routing, worst 0.353 ns on a scan input (final-engine-6): repair leaves
