@@ -9,7 +9,10 @@ OPENROAD ?= openroad
 # Yosys maps plain flops to DFFHQx4, which has no scan twin, and the
 # platform sets DONT_USE_CELLS outright, so the list goes on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+# The flow's own makefile runs one job at a time: under make -j its stage
+# targets race on their grouped outputs ("No rule to make target
+# 2_1_floorplan.sdc").
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
   $(if $(RTL_DIR),SPGEMM_RTL=$(abspath $(RTL_DIR)))
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
@@ -322,7 +325,7 @@ FLAT_WORK = build/flat
 SIGNOFF_TILE_OUT ?= build/signoff/spgemm_tile
 SIGNOFF_ENGINE_OUT ?= build/signoff/spgemm_engine
 PORT_BUDGET_RECORD ?= first
-FLAT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(FLAT_WORK) \
+FLAT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(FLAT_WORK) \
   NUM_CORES=1 OPENROAD_EXE=$(shell command -v $(STA)) run
 flat_mode = $(firstword $(subst -, ,$*))
 flat_corner = $(lastword $(subst -, ,$*))
