@@ -30,6 +30,15 @@ proc tile_budget_of {port budgets} {
   return ""
 }
 
+# the required time and the clock arrival of the pin's own check, or nothing
+proc tile_pin_check {pin side corner} {
+  set path_end [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0]
+  if {$path_end eq "" || ![$path_end is_check]} {
+    return {}
+  }
+  return [list [sta::time_sta_ui [$path_end data_required_time]] [sta::time_sta_ui [$path_end target_clk_delay]]]
+}
+
 # Each pin's own check first, at the corner of its edge, before any limit
 set late {}
 set early {}
@@ -38,27 +47,21 @@ foreach inst [get_cells -filter "ref_name == $::env(SPGEMM_CLOCK_TRUNK_BLOCK)" *
     if {[get_property $pin direction] ne "input"} continue
     set port [get_property $pin lib_pin_name]
     set budget [tile_budget_of $port $::env(SPGEMM_TILE_INPUT_BUDGETS)]
-    if {$budget ne ""} {
-      set path_end [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
-      if {$path_end ne "" && [$path_end is_check]} {
-        set required [sta::time_sta_ui [$path_end data_required_time]]
-        set clock [sta::time_sta_ui [$path_end target_clk_delay]]
-        set limit [expr {$period - ($required - ($clock + $tile_latency + $budget - $late_margin))}]
-        if {$limit < $period} {
-          lappend late $pin $limit
-        }
+    set check [expr {$budget eq "" ? {} : [tile_pin_check $pin max slow]}]
+    if {[llength $check] == 2} {
+      lassign $check required clock
+      set limit [expr {$period - ($required - ($clock + $tile_latency + $budget - $late_margin))}]
+      if {$limit < $period} {
+        lappend late $pin $limit
       }
     }
     set budget [tile_budget_of $port $::env(SPGEMM_TILE_EARLY_BUDGETS)]
-    if {$budget ne ""} {
-      set path_end [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
-      if {$path_end ne "" && [$path_end is_check]} {
-        set required [sta::time_sta_ui [$path_end data_required_time]]
-        set clock [sta::time_sta_ui [$path_end target_clk_delay]]
-        set limit [expr {$clock + $tile_latency_fast + $budget + $early_margin - $required}]
-        if {$limit > 0} {
-          lappend early $pin $limit
-        }
+    set check [expr {$budget eq "" ? {} : [tile_pin_check $pin min fast]}]
+    if {[llength $check] == 2} {
+      lassign $check required clock
+      set limit [expr {$clock + $tile_latency_fast + $budget + $early_margin - $required}]
+      if {$limit > 0} {
+        lappend early $pin $limit
       }
     }
   }
