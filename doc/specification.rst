@@ -653,8 +653,9 @@ down to the M1 and M2 rails and to each SRAM's M4 supply pins.
      - rails of 18 nm on every row
      - rails of 18 nm on every row
    * - M5
-     - 0.12 um every 3.6 um a rail, and every 1.08 um over the fence
-       memories and result banks
+     - 0.12 um every 3.6 um a rail, every 1.08 um over the fence
+       memories and result banks, and a pair over the last 0.5 um of every
+       row that ends beside a macro or at the core edge
      - 0.12 um every 5.4 um a rail
    * - M6
      - 0.288 um every 5.4 um a rail, the supply pins
@@ -703,7 +704,13 @@ carries, at the workload (74.7 mW a tile, 604.5 mW in all, at 0.7 V):
 - A row that ends at a macro's halo is fed from one side only, along 18 nm
   rails of about 28 ohm/um for M1 and M2 together. Clock buffers at such
   ends draw 30 to 35 uA. M5 straps every 3.6 um keep that span under
-  3.6 um.
+  3.6 um, and still left a clock root buffer at a row end 3 um from the
+  nearest strap, with 3.9 of the tile's 5.5 mV in M2. A strap pair over
+  the last 0.5 um of each such row (13 pairs, none within 0.5 um of a
+  regular strap) feeds that end directly: rebuilt on ``final-tile-8``'s
+  layout and solved with sign-off's resistances, sources and power, the
+  tile's worst drop fell from 0.791% to 0.561% on VDD, and VSS stayed at
+  0.514% (a fence memory's M4 pins).
 
 Both grids were tried by building them again on the routed databases of
 ``final-tile-5`` and ``final-engine-7`` and solving with sign-off's
