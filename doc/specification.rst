@@ -604,7 +604,11 @@ The tile clock pins are taken off the clock before the tree is built and
 hung on the H-tree above, which the flow builds after the tree from six
 BUFx16f stages in series: one at the middle of the trunk, one at the centre of the
 band, one at the middle and one at the end of each half, one at the middle
-of each quarter and one tap per column. The clock gates of both levels are
+of each quarter and one tap per column. A trunk buffer whose place lies
+inside an exclusive fence joins that fence's group: the centre buffer stands
+in the band register's fence, and legalized outside it, 12 um east at the
+fence edge, it spread the eight tile pins over 19.6 ps at SS (``flat-5``).
+The clock gates of both levels are
 swapped for ICGx4 before balancing, since the RTL's ICGx1 drove the longer
 gated branches with up to 170 ps of slew.
 
