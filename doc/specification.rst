@@ -420,6 +420,19 @@ eight placements before and after the revision. This is the bottom-up
 budgeting of "Shrunk-2-D: A Physical Design Methodology to Build
 Commercial-Quality Monolithic 3-D ICs" (Section III).
 
+The engine's flow holds each tile input to that budget on both edges, on
+the routed engine's extracted wires (the route stage's ECO): at SS the input
+arrives at most its budget, less 10 ps, after the tile's clock pin plus the
+tile's mean sink latency at SS, and at FF not before the tile's clock pin
+plus its mean sink latency at FF, plus 5 ps. Both means come with the
+tile's views. The 10 ps and 5 ps cover the wire inside the tile from its pin
+to the first cell, which flat timing counts (7.1 ps on ``fib_k_dim`` in
+``flat-5``). Each limit is a path delay set from the pin's own check in the
+tile's Liberty, so that the check's library time and the clock uncertainty,
+which a path delay keeps, fall out of it: ``fib_k_dim`` has a setup time of
+-94.3 ps there, and a plain maximum delay of the budget had let it arrive
+64 ps late.
+
 In ``func`` the setup of the scan ports is not timed. ``scan_en`` is held
 at 0 by case analysis there, so every scan flop takes its D input, and a
 value on ``scan_in`` can reach no register's state, nor can a register reach
@@ -427,10 +440,14 @@ value on ``scan_in`` can reach no register's state, nor can a register reach
 paths at 100 MHz, and their hold stays checked in both modes.
 
 The engine's neighbors clock their registers at 595 ps at SS. The engine's
-port registers are balanced to that latency, and the project's flat timing
-script also times every port against a clock with the neighbors' latency,
-so that an engine tree faster than its neighbors cannot hide a miss at a
-port.
+port registers are balanced about 50 ps before that latency, and the
+project's flat timing script also times every port against a clock with the
+neighbors' latency, so that an engine tree faster than its neighbors cannot
+hide a miss at a port. The route stage's ECO holds each output in ``func``
+at the neighbors' registers at FF: no earlier than 595 ps scaled to FF by
+the ratio of the ports' reference latencies at FF and SS (0.637), plus
+5 ps, after the clock pin. The same limit holds at SS, where the delay that
+the repair adds grows by about half, against the neighbors' 595 ps.
 
 Performance
 -----------
