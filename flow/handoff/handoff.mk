@@ -31,27 +31,40 @@ $(HANDOFF_DIR)/$(1): $(2)
 endef
 $(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))))
 
-# Liberty at each corner, one corner a session. The slow session also
-# writes the LEF abstract, and the engine's sessions the mean latency of its
-# own registers, from which the integration constraints scale.
+# The tile's Liberty at each corner, one corner a session, and the slow
+# session also writes its LEF abstract. The engine's sessions on its own
+# database write its LEF and the mean latency of its own registers, from
+# which the integration constraints scale.
 HANDOFF_VIEW_RUN = NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath flow/handoff/views.tcl) RUN_LOG_NAME_STEM=handoff_views_$* \
-  HANDOFF_CORNER=$* HANDOFF_ODB=$(abspath $<) HANDOFF_LIB=$(abspath $@)
+  HANDOFF_CORNER=$* HANDOFF_ODB=$(abspath $<)
 
 $(HANDOFF_DIR)/lib/spgemm_tile_%.lib: $(TILE_RESULTS)/6_final.odb flow/handoff/views.tcl constraints/spgemm_tile_func.sdc \
   $(call handoff_spefs,spgemm_tile)
-	$(TILE) $(HANDOFF_VIEW_RUN) HANDOFF_SPEF=$(abspath $(call handoff_spef,spgemm_tile,$*)) \
+	$(TILE) $(HANDOFF_VIEW_RUN) HANDOFF_LIB=$(abspath $@) HANDOFF_SPEF=$(abspath $(call handoff_spef,spgemm_tile,$*)) \
 	  $(if $(filter slow,$*),HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/lef/spgemm_tile.lef))
 
-$(HANDOFF_DIR)/lib/spgemm_engine_%.lib: $(ENGINE_RESULTS)/6_final.odb $(HANDOFF_DIR)/lib/spgemm_tile_%.lib flow/handoff/views.tcl \
+$(HANDOFF_WORK)/spgemm_engine_latency_%.txt: $(ENGINE_RESULTS)/6_final.odb $(HANDOFF_DIR)/lib/spgemm_tile_%.lib flow/handoff/views.tcl \
   constraints/spgemm_engine_func.sdc $(call handoff_spefs,spgemm_engine)
 	@mkdir -p $(HANDOFF_WORK)
 	$(ENGINE) $(HANDOFF_VIEW_RUN) HANDOFF_SPEF=$(abspath $(call handoff_spef,spgemm_engine,$*)) \
 	  $(if $(filter slow,$*),HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/lef/spgemm_engine.lef)) \
-	  HANDOFF_TILE_LIB=$(abspath $(HANDOFF_DIR)/lib/spgemm_tile_$*.lib) HANDOFF_LATENCY=$(abspath $(HANDOFF_WORK)/spgemm_engine_latency_$*.txt)
+	  HANDOFF_TILE_LIB=$(abspath $(HANDOFF_DIR)/lib/spgemm_tile_$*.lib) HANDOFF_LATENCY=$(abspath $@)
 
 $(HANDOFF_DIR)/lef/spgemm_tile.lef: $(HANDOFF_DIR)/lib/spgemm_tile_slow.lib ;
-$(HANDOFF_DIR)/lef/spgemm_engine.lef: $(HANDOFF_DIR)/lib/spgemm_engine_slow.lib ;
-$(HANDOFF_WORK)/spgemm_engine_latency_%.txt: $(HANDOFF_DIR)/lib/spgemm_engine_%.lib ;
+$(HANDOFF_DIR)/lef/spgemm_engine.lef: $(HANDOFF_WORK)/spgemm_engine_latency_slow.txt ;
+
+# The engine's Liberty is timed flat, on the hand-off's own netlists and
+# parasitics of both levels, in OpenSTA.
+HANDOFF_FLAT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(HANDOFF_WORK)/flat \
+  NUM_CORES=1 OPENROAD_EXE=$(shell command -v $(STA)) run
+
+$(HANDOFF_DIR)/lib/spgemm_engine_%.lib: flow/handoff/engine_liberty.tcl constraints/spgemm_engine_func.sdc \
+  $(HANDOFF_DIR)/verilog/spgemm_engine.v $(HANDOFF_DIR)/verilog/spgemm_tile.v $(HANDOFF_DIR)/spef/spgemm_engine_%.spef \
+  $(HANDOFF_DIR)/spef/spgemm_tile_%.spef
+	$(HANDOFF_FLAT) RUN_SCRIPT=$(abspath flow/handoff/engine_liberty.tcl) RUN_LOG_NAME_STEM=handoff_liberty_$* HANDOFF_CORNER=$* \
+	  ENGINE_NETLIST=$(abspath $(HANDOFF_DIR)/verilog/spgemm_engine.v) TILE_NETLIST=$(abspath $(HANDOFF_DIR)/verilog/spgemm_tile.v) \
+	  ENGINE_SPEF=$(abspath $(HANDOFF_DIR)/spef/spgemm_engine_$*.spef) TILE_SPEF=$(abspath $(HANDOFF_DIR)/spef/spgemm_tile_$*.spef) \
+	  ENGINE_SDC=$(abspath constraints/spgemm_engine_func.sdc) HANDOFF_LIB=$(abspath $@)
 
 # The neighbours clock their registers 595 ps after the clock pin at SS,
 # the specification's insertion delay. No figure is given for TT.
@@ -70,8 +83,10 @@ HANDOFF_VIEWS = $(foreach pair,$(HANDOFF_COPIES),$(word 1,$(subst =, ,$(pair))))
 # where each view came from: its source, or the session that wrote it
 handoff_view_corner = $(or $(lastword $(subst _, ,$(basename $(notdir $(filter lib/%,$(1)))))),slow)
 handoff_session = flow/handoff/views.tcl on $(call handoff_results,$(1))/6_final.odb with $(call handoff_spef,$(1),$(call handoff_view_corner,$(1)))
+handoff_flat_session = flow/handoff/engine_liberty.tcl on verilog/spgemm_engine.v and verilog/spgemm_tile.v with \
+  spef/spgemm_engine_$(call handoff_view_corner,$(1)).spef and spef/spgemm_tile_$(call handoff_view_corner,$(1)).spef
 handoff_origin = $(or $(word 2,$(subst =, ,$(filter $(1)=%,$(HANDOFF_COPIES)))),$(if $(filter sdc/%,$(1)),flow/handoff/integration_sdc.tcl \
-  with the neighbours at $(NEIGHBOUR_LATENCY) ps at SS,$(call handoff_session,$(1))))
+  with the neighbours at $(NEIGHBOUR_LATENCY) ps at SS,$(if $(filter lib/spgemm_engine_%,$(1)),$(call handoff_flat_session,$(1)),$(call handoff_session,$(1)))))
 
 # The manifest is written again on every run, so that it carries this run's
 # name and commit.
@@ -82,10 +97,8 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 # view checks: the engine's Liberty arcs against the flat design at both
 # sign-off corners, and the engine's LEF pins against its placed floorplan
-HANDOFF_FLAT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(HANDOFF_WORK)/flat \
-  NUM_CORES=1 OPENROAD_EXE=$(shell command -v $(STA)) run
-# Both sides time the engine's own netlist with the same parasitics and
-# delay calculation, so an arc of the top's logic agrees to within rounding.
+# Both sides time the same netlists of both levels with the same parasitics
+# and delay calculation, so every arc agrees to within rounding.
 ARC_TOLERANCE = 1.0
 
 .PHONY: check-handoff check-liberty-arcs check-liberty-arcs-slow check-liberty-arcs-fast check-liberty-arcs-fails check-lef-pins check-lef-pins-fails

@@ -1,6 +1,8 @@
 # Hand-off views of one level at one corner, in a session with that corner
 # alone: with several corners loaded, the fast view would get the slow
-# clock-to-output and hide hold at the next level up.
+# clock-to-output and hide hold at the next level up. The engine's Liberty
+# comes from flow/handoff/engine_liberty.tcl, and its session here writes
+# the LEF and the latency alone.
 set corner $::env(HANDOFF_CORNER)
 
 # The engine reads the hand-off's own tile view of the same corner in place
@@ -36,8 +38,10 @@ report_parasitic_annotation
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-file mkdir [file dirname $::env(HANDOFF_LIB)]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(HANDOFF_LIB)
+if {[info exists ::env(HANDOFF_LIB)]} {
+  file mkdir [file dirname $::env(HANDOFF_LIB)]
+  write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(HANDOFF_LIB)
+}
 if {[info exists ::env(HANDOFF_LEF)]} {
   file mkdir [file dirname $::env(HANDOFF_LEF)]
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
