@@ -104,8 +104,12 @@ ARC_TOLERANCE = 1.0
 .PHONY: check-handoff check-liberty-arcs check-liberty-arcs-slow check-liberty-arcs-fast check-liberty-arcs-fails check-lef-pins check-lef-pins-fails
 check-handoff: check-liberty-arcs check-lef-pins
 
-$(HANDOFF_WORK)/port_arcs_%.csv: flow/handoff/port_arcs.tcl scripts/flat_load.tcl
+# flat figures again after a new layout or extraction
+$(HANDOFF_WORK)/port_arcs_%.csv: flow/handoff/port_arcs.tcl scripts/flat_load.tcl constraints/spgemm_engine_func.sdc \
+  $(SIGNOFF_ENGINE_OUT)/layout/final.v $(SIGNOFF_TILE_OUT)/layout/final.v
 	$(HANDOFF_FLAT) RUN_SCRIPT=$(abspath flow/handoff/port_arcs.tcl) RUN_LOG_NAME_STEM=port_arcs_$* $(FLAT_INPUTS) FLAT_REPORT=$(abspath $@)
+$(HANDOFF_WORK)/port_arcs_func-slow.csv: $(SIGNOFF_ENGINE_OUT)/parasitics/SS.spef $(SIGNOFF_TILE_OUT)/parasitics/SS.spef
+$(HANDOFF_WORK)/port_arcs_func-fast.csv: $(SIGNOFF_ENGINE_OUT)/parasitics/FF.spef $(SIGNOFF_TILE_OUT)/parasitics/FF.spef
 
 # run with make -k, so that a miss at one corner does not hide the other
 check-liberty-arcs: check-liberty-arcs-slow check-liberty-arcs-fast
