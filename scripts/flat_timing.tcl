@@ -70,7 +70,21 @@ foreach {check side} {setup max hold min} {
     lappend failed "$check [flat_ps $worst] ps"
   }
 }
+# Slew and load over both levels. Each level's own checks see the other
+# only through its views, and the tile's Liberty carries no slew limit at its
+# inputs, so a slow edge that the engine drives into a tile's input net shows
+# only here.
+foreach {check count} [list slew [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count]] {
+  lappend summary [format "%-6s %10s %12s %10d" $check - - $count]
+  if {$count > 0} {
+    lappend failed "$check limit missed on $count pins"
+  }
+}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [split [sta::redirect_string_end] "\n"]
 puts $report "\n[join $summary \n]"
+puts $report "\nslew and capacitance violations (first 40 lines of [llength $violators])\n[join [lrange $violators 0 39] \n]"
 puts $report "\nworst setup endpoints\n[worst_paths max 20]"
 puts $report "\nworst hold endpoints\n[worst_paths min 20]"
 puts $report "\nworst setup paths\n[full_paths max 3]"
