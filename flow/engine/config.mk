@@ -58,6 +58,7 @@ export SPGEMM_ECO_BLOCK_BUDGET = $(SPGEMM_FLOW)/engine/tile_budget.tcl
 export SPGEMM_TILE_INPUT_BUDGETS = fib_data* 700 fib_pair_valid* 600 fib_close 540 fib_* 450 res_request 450
 export SPGEMM_TILE_EARLY_BUDGETS = fib_* 0 res_request 0 rst_n 0
 export SPGEMM_TILE_BUDGET_MARGIN = 10 5
+export SPGEMM_TILE_INPUT_SLEW = 320
 SPGEMM_TILE_LATENCY_FAST = $(shell cat $(SPGEMM_TILE_VIEWS)/spgemm_tile_clock_latency_fast.txt 2>/dev/null)
 export SPGEMM_TILE_LATENCY_FAST
 # The ECO also holds the outputs at the neighbours' registers, 595 ps after
