@@ -17,10 +17,9 @@
 # the tile's Liberty carries no limit there, and in flat timing of
 # final-engine-12 914 tile input pins read up to 602.6 ps at SS against
 # 320 ps (fib_data[72] of g_tile[3]: one BUFx4 over 56.8 fF of wire to four
-# tiles). A limit on the design reaches the tiles' pins too.
-if {[info exists ::env(SPGEMM_TILE_INPUT_SLEW)]} {
-  set_max_transition $::env(SPGEMM_TILE_INPUT_SLEW) [current_design]
-}
+# tiles). A limit on the design reaches the tiles' pins too. Without
+# SPGEMM_TILE_INPUT_SLEW it is the kit's cell limit of 320 ps.
+set_max_transition [expr {[info exists ::env(SPGEMM_TILE_INPUT_SLEW)] ? $::env(SPGEMM_TILE_INPUT_SLEW) : 320}] [current_design]
 set tile_latency [lindex $::env(SPGEMM_CLOCK_BLOCKS) 1]
 set tile_latency_fast $::env(SPGEMM_TILE_LATENCY_FAST)
 if {$tile_latency_fast eq ""} {
