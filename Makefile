@@ -59,9 +59,26 @@ route-tile: grt-tile
 # The flow's GDS merge hangs on a phony target, so it would stream the GDS
 # again on every pass, and sign-off's record of the GDS it judged would no
 # longer match: the finish step runs only when the routed database is newer.
+#
+# After the finish, sign-off's slack and slew of the finished tile feed the
+# in-place SLVT swap (eco-vt-tile), as at the engine; the finish runs again
+# if a cell changed. The stamp marks a route stage whose swap has run.
+TILE_VT_STAMP = $(TILE_RESULTS)/5_2_route_vt.stamp
+TILE_VT_SIGNOFF = $(TILE_WORK)/vt-signoff/spgemm_tile
+
 final-tile: route-tile
 	@if [ $(TILE_RESULTS)/6_final.gds -nt $(TILE_RESULTS)/5_route.odb ]; then echo "tile GDS up to date"; \
 	  else $(TILE) finish; fi
+	@if [ $(TILE_VT_STAMP) -nt $(TILE_RESULTS)/5_1_grt.odb ]; then echo "tile SLVT swap up to date"; else \
+	  signoff run signoff/spgemm_tile.toml --only slack,electrical -j $(NUM_CORES) --out $(TILE_VT_SIGNOFF) && \
+	  $(MAKE) --no-print-directory eco-vt-tile SIGNOFF_TILE_OUT=$(TILE_VT_SIGNOFF) && touch $(TILE_VT_STAMP) && \
+	  if [ $(TILE_RESULTS)/5_2_route.odb -nt $(TILE_RESULTS)/6_final.gds ]; then $(TILE) route && $(TILE) finish; fi; fi
+
+# the in-place SLVT swap of the engine's eco-vt-engine, on the routed tile
+.PHONY: eco-vt-tile
+eco-vt-tile:
+	$(TILE) run RUN_SCRIPT=$(abspath flow/engine/eco_vt.tcl) RUN_LOG_NAME_STEM=5_2_route_vt \
+	  SPGEMM_ECO_SIGNOFF=$(abspath $(SIGNOFF_TILE_OUT)) SPGEMM_ECO_VT_MARGIN=5
 
 timing-tile: place-tile
 	$(TILE) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing \
@@ -173,7 +190,7 @@ final-engine: route-engine
 	@if [ $(ENGINE_VT_STAMP) -nt $(ENGINE_RESULTS)/5_2_route_before_eco.odb ]; then echo "engine SLVT swap up to date"; else \
 	  signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_VT_SIGNOFF) && \
 	  $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && touch $(ENGINE_VT_STAMP) && \
-	  if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) finish; fi; fi
+	  if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi; fi
 
 # The ECO of the route stage again, from the database that the stage kept
 # from before it (flow/common/eco_route.tcl); make route-engine then goes on
