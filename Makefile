@@ -70,7 +70,8 @@ final-tile: route-tile
 	@if [ $(TILE_RESULTS)/6_final.gds -nt $(TILE_RESULTS)/5_route.odb ]; then echo "tile GDS up to date"; \
 	  else $(TILE) finish; fi
 	@if [ $(TILE_VT_STAMP) -nt $(TILE_RESULTS)/5_1_grt.odb ]; then echo "tile SLVT swap up to date"; else \
-	  signoff run signoff/spgemm_tile.toml --only slack,electrical -j $(NUM_CORES) --out $(TILE_VT_SIGNOFF) && \
+	  signoff run signoff/spgemm_tile.toml --only slack,electrical -j $(NUM_CORES) --out $(TILE_VT_SIGNOFF); \
+	  test -f $(TILE_VT_SIGNOFF)/timing/func/SS/max_slew.rpt && \
 	  $(MAKE) --no-print-directory eco-vt-tile SIGNOFF_TILE_OUT=$(TILE_VT_SIGNOFF) && touch $(TILE_VT_STAMP) && \
 	  if [ $(TILE_RESULTS)/5_2_route.odb -nt $(TILE_RESULTS)/6_final.gds ]; then $(TILE) route && $(TILE) finish; fi; fi
 
@@ -180,7 +181,9 @@ route-engine: grt-engine
 # After the finish, sign-off's timing of the finished engine gives the last
 # setup and slew misses, which the SLVT swap (eco-vt-engine) takes in place;
 # if it changed a cell, the finish runs again. The stamp marks a route stage
-# whose swap has run.
+# whose swap has run. That signoff run exits 1 when a check fails, which is
+# what the swap is for, so its reports decide: the run empties its folder
+# first, and a run that wrote no slew report stops here.
 ENGINE_VT_STAMP = $(ENGINE_RESULTS)/5_2_route_vt.stamp
 ENGINE_VT_SIGNOFF = $(ENGINE_WORK)/vt-signoff/spgemm_engine
 
@@ -188,7 +191,8 @@ final-engine: route-engine
 	@if [ $(ENGINE_RESULTS)/6_final.gds -nt $(ENGINE_RESULTS)/5_route.odb ]; then echo "engine GDS up to date"; \
 	  else $(ENGINE) finish; fi
 	@if [ $(ENGINE_VT_STAMP) -nt $(ENGINE_RESULTS)/5_2_route_before_eco.odb ]; then echo "engine SLVT swap up to date"; else \
-	  signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_VT_SIGNOFF) && \
+	  signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_VT_SIGNOFF); \
+	  test -f $(ENGINE_VT_SIGNOFF)/timing/func/SS/max_slew.rpt && \
 	  $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && touch $(ENGINE_VT_STAMP) && \
 	  if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi; fi
 
