@@ -119,17 +119,12 @@ both pins with the same 100 MHz waveform.
 
 The requirement allows at most 595 ps at SS from the ``clk`` pin to every
 flop and SRAM clock pin, and 100 ps of skew over the sinks of both levels,
-``s_axil_aclk`` included. Flat timing has not yet run on the current
-layout. The figures below are the last measured ones, from flat timing of
-both levels with extracted parasitics in run ``flat-2`` (the layouts of
-``final-engine-7`` and ``final-tile-5``), on the previous clock tree. The
-current tree differs, since the top's registers are now balanced to a fixed
-524 ps target at SS and the port registers one step later (Specification,
-Clock tree), so the top's figures will change. The trunk to the tile clock
-pins is built as before. A latency is taken midway between early and late
-arrival, from the clock's own pin. The SRAM clock pins among the sinks load
-the tree with the capacitance of the SRAMs' typical-only views at every
-corner.
+``s_axil_aclk`` included. The figures below come from flat timing of both
+levels with sign-off's extracted parasitics, run ``flat-6`` (the layouts of
+``final-engine-13`` and ``final-tile-10``). A latency is taken midway
+between early and late arrival, from the clock's own pin. The SRAM clock
+pins among the sinks load the tree with the capacitance of the SRAMs'
+typical-only views at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -138,24 +133,25 @@ corner.
      - SS
      - FF
    * - Earliest and latest sink of both levels, and their spread
-     - 458.4 to 571.8 ps, 113.4 ps
-     - 294.3 to 386.1 ps, 91.8 ps
+     - 458.4 to 530.6 ps, 72.2 ps
+     - 272.3 to 353.0 ps, 80.6 ps
    * - The eight tile clock pins, earliest to latest
-     - 293.7 to 307.6 ps
-     - 199.0 to 206.0 ps
+     - 236.9 to 242.5 ps
+     - 169.1 to 175.2 ps
    * - Mean of the top's ``clk`` registers
-     - 502.4 ps
-     - 322.8 ps
+     - 483.0 ps
+     - 307.6 ps
    * - Mean of the ``s_axil_aclk`` registers
-     - 530.1 ps
-     - 301.1 ps
+     - 486.6 ps
+     - 277.4 ps
    * - Neighbours' registers, in the integration constraints
      - 595 ps
-     - Not yet derived on the current layout (382.3 ps from the means
-       above)
+     - 378.9 ps (595 ps x 307.6 / 483.0)
 
-The spread of 113.4 ps at SS misses the 100 ps limit and is listed as open.
-It has not been measured on the current tree.
+Every figure of the requirement's clock section is met on these layouts:
+the latest sink at 530.6 ps, the spread of both levels 72.2 ps at SS, the
+tile clock pins within 5.6 ps of each other, the trunk at most 242.5 ps and
+each tile's own tree at most 262.7 ps with 41.1 ps of skew inside a tile.
 
 The neighbours clock their registers 595 ps after the clock pin at SS, the
 requirement's insertion delay, so the core delivers each edge to the
@@ -167,10 +163,10 @@ between corners as the engine's does. Nothing is given or derived for TT,
 and no integration constraints are written for it.
 
 Every sink must lie within 595 ps. The top's registers are balanced to
-524 ps and the port registers to 548 ps at SS (Specification, Clock tree),
-so the engine's port registers are clocked about 50 ps before the
-neighbours' registers. Input setup and output hold are therefore the close
-checks at the boundary.
+524 ps and the port registers to 548 ps at SS on the estimate of the tree
+(Specification, Clock tree); routed, the top's ``clk`` registers average
+483.0 ps, 112 ps before the neighbours' registers. Input setup and output
+hold are therefore the close checks at the boundary (see `Port timing`_).
 
 Resets
 ------
@@ -264,10 +260,10 @@ reaches a register's state, and only the hold of the scan ports is timed.
 In ``shift`` both clocks have a period of 10 ns and every port has 4,000 ps
 as its maximum and 0 as its minimum delay.
 
-Flat timing of both levels against the neighbours' registers has not yet
-run on the current layout. The last run, ``flat-2`` (the layouts of
-``final-engine-7`` and ``final-tile-5``), timed the ports against the
-neighbours at SS alone, on the previous clock tree, and read:
+Flat timing of both levels against the neighbours' registers (run
+``flat-6``, the layouts of ``final-engine-13`` and ``final-tile-10``, every
+port delay repeated against a virtual clock at the neighbours' latency)
+reads:
 
 .. list-table::
    :header-rows: 1
@@ -277,22 +273,25 @@ neighbours at SS alone, on the previous clock tree, and read:
      - Hold at SS
      - Hold at FF
    * - From the neighbours into the engine
-     - -54.6 ps (``s_axis_fiber_tuser[0]`` to the registered ``tready``)
-     - +183.9 ps (``scan_in[35]``)
-     - Not timed
+     - -81.3 ps (``s_axis_fiber_tdest[0]`` to the registered ``tready``),
+       -66.0 ps (``m_axis_result_tready`` into the collector)
+     - +173.2 ps (``s_axil_wdata[16]``)
+     - +100.6 ps (``s_axis_fiber_tdata[76]``)
    * - From the engine to the neighbours
-     - +143.9 ps (``s_axis_fiber_tready``)
-     - -27.9 ps (``m_axis_result_tdata[67]``)
-     - Not timed
+     - +164.0 ps (``s_axis_fiber_tready``)
+     - -30.4 ps (``scan_out[35]``); functional outputs met
+     - -60.8 ps (``scan_out[35]``); functional outputs met, worst +21.3 ps
+       (``m_axis_result_tdata[63]``)
 
-Both misses of ``flat-2`` stand open. Its port registers were clocked some
-90 ps before the neighbours' registers. The current tree differs, since it
-balances the top's registers to a fixed 524 ps target at SS and the port
-registers one step later, about 50 ps before the neighbours' registers
-(Specification, Clock tree). Whether that closes both misses is not known
-until flat timing runs on the current layout. ``flat-2`` had no neighbour
-latency for FF, so hold at FF against the neighbours has not been timed on
-any layout.
+The route stage's ECO holds every functional output at the neighbours'
+registers at FF (Specification, Timing plan), which closed the output hold
+of ``flat-5`` (-56.4 ps at SS and -77.8 ps at FF on ``s_axil_rdata``). It
+left out the scan outputs, whose hold is timed in ``func`` too, so
+``scan_out[35]`` still misses. The input setup misses stand open: the
+engine's constraints give ``tready`` 450 ps and 400 ps from the engine's
+own reference, which lies 112 ps before the neighbours' registers, and the
+registered ``s_axis_fiber_tready`` has about twelve levels from ``tdest``
+and ``tuser``. Both are listed as open in the README.
 
 Power
 -----
@@ -351,12 +350,11 @@ section is therefore an estimate.
      -
      - 8.8
 
-The tile's figures come from the sign-off of ``final-tile-7``. The engine's
-come from the sign-off of ``final-engine-7``, the previous engine layout,
-whose tiles (``final-tile-5``) drew the same 74.7 mW. The top logic's
-comes from the first sign-off run of ``final-engine-7``, which counted the
-tiles at no power. Power has not yet been measured on the current engine
-layout.
+The tile's figures come from the sign-off of ``final-tile-10`` (74.6 mW,
+within 0.1 mW of the 74.7 mW in the table). The engine's total and the top
+logic's come from the sign-offs of ``final-engine-7`` and
+``final-engine-12``, which drew 604.5 and 604.7 mW. The engine's sign-off
+counts each tile at the power of the tile's own run.
 
 The requirement allows a static drop of 3% of the supply on each rail. The
 drops of the two levels add, so the limit is shared, with 2.25% for the
@@ -375,23 +373,24 @@ tile's M6 supply pins.
      - ``VSS`` (estimate)
    * - Engine grid, feed points to landings and the top's cells
      - 2.25%
-     - 2.212%
-     - 2.241%
+     - 2.211%
+     - 2.239%
    * - Tile, landings to cells
      - 0.75%
-     - 0.791%
+     - 0.561%
      - 0.514%
    * - Sum
      - 3%
-     - 3.003%
-     - 2.755%
+     - 2.772%
+     - 2.753%
 
-The figures come from the sign-offs of ``final-engine-12`` and
-``final-tile-8``. The tile misses its share on ``VDD``, and the sum on
-``VDD`` lies 0.003 points over 3%. Both are listed as open. The engine's M7
-straps are 0.62 um wide, the kit's widest M7 being 0.64 um. With straps of
-1.0 um the engine read 1.73% and 1.83% (``final-engine-10``), but those
-straps broke the width rule.
+The figures come from the sign-offs of ``final-engine-13`` and
+``final-tile-10``. Both levels meet their shares and the sum stays under 3%
+on each rail. Inside the tile, a pair of M5 straps over the last 0.5 um of
+every row that ends beside a macro or at the core edge took the tile's
+worst drop from 0.791% (``final-tile-8``, a clock buffer at a row end) to
+0.561%, now at a fence memory. The engine's M7 straps are 0.62 um wide,
+the kit's widest M7 being 0.64 um.
 
 Scan
 ----

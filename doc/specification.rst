@@ -738,9 +738,12 @@ Both grids were tried by building them again on the routed databases of
 resistances, sources and power: the tile read 0.51% and 0.54%, the engine
 1.74% and 1.83%, a sum of 2.25% and 2.37% against 3% a rail.
 The M7 straps were then narrowed from 1.0 to 0.62 um, since the kit's
-widest M7 is 0.64 um. On the routed ``final-engine-12`` the engine reads
-2.212% and 2.241%, and with the tile's 0.791% and 0.514% the sum is 3.003%
-on VDD and 2.755% on VSS. The VDD sum is open.
+widest M7 is 0.64 um. On the routed ``final-engine-12`` the engine read
+2.212% and 2.241%, and with the tile's 0.791% and 0.514% the sum was 3.003%
+on VDD and 2.755% on VSS. With the tile's row-end straps the sign-offs of
+``final-tile-10`` and ``final-engine-13`` read 0.561% and 0.514% in the
+tile and 2.211% and 2.239% at the engine, a sum of 2.772% on VDD and 2.753%
+on VSS.
 
 Scan and clock gating
 ---------------------

@@ -2,31 +2,31 @@ name,figure,value
 spgemm_engine,bench_input_beats_per_kcycle,1000
 spgemm_engine,bench_intersection_width,3
 spgemm_engine,bench_products_per_kcycle,21416
-spgemm_engine,cell_area_um2,2976.57
+spgemm_engine,cell_area_um2,3107.49
 spgemm_engine,core_area_um2,234106
 spgemm_engine,die_area_um2,236385
 spgemm_engine,excepted_endpoints,72
 spgemm_engine,exceptions,4
-spgemm_engine,hold_slack_ns,0.00237
+spgemm_engine,hold_slack_ns,0.008735
 spgemm_engine,lane_efficiency_permille,892.333
 spgemm_engine,period_ns,1
-spgemm_engine,power_mw,604.683
-spgemm_engine,setup_slack_ns,0.008192
+spgemm_engine,power_mw,604.427
+spgemm_engine,setup_slack_ns,-0.002661
 spgemm_engine,synth_cells,15620
 spgemm_engine,timed_endpoints,20398
-spgemm_engine,wire_length_um,537019
+spgemm_engine,wire_length_um,550151
 spgemm_tile,bench_input_beats_per_kcycle,1000
 spgemm_tile,bench_intersection_width,3
 spgemm_tile,bench_products_per_kcycle,21416
-spgemm_tile,cell_area_um2,6584.5
+spgemm_tile,cell_area_um2,6588.03
 spgemm_tile,core_area_um2,23342.5
 spgemm_tile,die_area_um2,24007.7
 spgemm_tile,excepted_endpoints,0
 spgemm_tile,exceptions,2
-spgemm_tile,hold_slack_ns,0.005373
+spgemm_tile,hold_slack_ns,0.00491
 spgemm_tile,period_ns,1
-spgemm_tile,power_mw,74.6942
-spgemm_tile,setup_slack_ns,0.014801
+spgemm_tile,power_mw,74.6228
+spgemm_tile,setup_slack_ns,0.005941
 spgemm_tile,synth_cells,35791
 spgemm_tile,timed_endpoints,32854
-spgemm_tile,wire_length_um,259156
+spgemm_tile,wire_length_um,259754
