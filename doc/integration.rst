@@ -429,12 +429,12 @@ number of flops, so every chain inverts.
 
 The chains of tiles 0 and 4 leave at the west end of the south edge, those
 of tiles 1 and 5 in the first channel, those of tiles 2 and 6 in the third
-channel and those of tiles 3 and 7 at the east end. The chains hold 65,930
+channel and those of tiles 3 and 7 at the east end. The chains hold 65,939
 scan flops and shift at 100 MHz. Neither mode times a change of
 ``scan_en``, since each holds it constant, so the tester changes it only
-while both clocks are stopped. The scan shift simulation has not yet run on
-the netlists of the current layout. On the previous ones (run ``shift-7``,
-the netlists of ``final-tile-5`` and ``final-engine-7``) every chain passed,
+while both clocks are stopped. The scan shift simulation of the final
+netlists (run ``shift-10``, the netlists of ``final-tile-10`` and
+``final-engine-13``, 2,007 shift cycles in Icarus) passed every chain,
 4 of 4 in the tile and 36 of 36 in the engine.
 
 Views

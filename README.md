@@ -10,7 +10,7 @@ matches in BF16 and accumulate in FP32, and the output tiles leave on a
 the status. The specification is in [doc/specification.rst](doc/specification.rst)
 and the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed engine: eight tile abstracts, the band of top logic between the rows, routing shown](runs/spgemm_engine_routed.png)
+![routed engine (final-engine-13): eight tile abstracts, the band of top logic between the rows, routing shown](runs/spgemm_engine_routed.png)
 
 ## Targets and results
 
@@ -55,14 +55,14 @@ SIGNOFF OPEN on one setup endpoint, one slew pin and the tile's open run
 | engine static IR drop | at most 2.25% | 2.211% VDD, 2.239% VSS | `final-engine-13` sign-off |
 | drop over both levels | at most 3% a rail | 0.561% + 2.211% = 2.772% VDD, 0.514% + 2.239% = 2.753% VSS | `final-tile-10`, `final-engine-13` sign-offs |
 | engine gate-level runs | all pass | pass | `final-engine-13` sign-off |
-| SLVT share, engine | at most 28% of cells | 5.9% of 20,304 cells | `final-engine-12` floorplan check |
+| SLVT share, engine | at most 28% of cells | 10.3% of 21,836 cells, 3,763 flops on the four top chains | `final-engine-13` floorplan check |
 | flat timing, both modes and corners | no violation | func setup -0.4 ps at SS (the registered `tready`), hold +15.8 ps at SS; slew over the limit on 13 pins at SS and 6 at FF (914 in `flat-5`), worst 616.5 ps on a tile input net; against the neighbours' registers setup -81.3 ps (`s_axis_fiber_tdest[0]` to `tready`) and -66.0 ps (`m_axis_result_tready`), hold met on every functional output (worst +21.3 ps at FF) and missed on `scan_out[35]` (-30.4 ps at SS, -60.8 ps at FF); open | `flat-6` |
 | clock latency, engine pin to any sink | at most 595 ps | 530.6 ps | `flat-6` |
 | clock skew over both levels | at most 100 ps | 72.2 ps at SS, 80.6 ps at FF | `flat-6` |
 | eight tile clock pins | within 15 ps | 5.6 ps at SS, 6.1 ps at FF (19.6 ps in `flat-5`, before the trunk's centre buffer joined the band register's fence) | `flat-6` |
 | tile port budget record | every port within budget | every early edge met at FF (`rst_n` was 1.4 ps early in `flat-5`), `res_data` 235.6 ps against 250, `fib_data` 597.7 ps against 700; late at SS: `fib_k_dim` 517.6 ps against 450 (470.7 in `flat-5`), `fib_cols` 27.8 ps, `fib_rows` 15.5 ps, `fib_first`, `fib_end` and `fib_keep_error` 1.2 to 3.9 ps; open | `flat-6` |
-| scan shift, every chain | all pass | tile 4 of 4, engine 36 of 36 | `shift-9` (`final-engine-12`, `final-tile-8`) |
-| four-state simulation, final netlists | no control output unknown after reset | pass | `four-state-9` (`final-engine-12`, `final-tile-8`) |
+| scan shift, every chain | all pass | tile 4 of 4, engine 36 of 36 (65,939 scan flops) | `shift-10` (`final-engine-13`, `final-tile-10`) |
+| four-state simulation, final netlists | no control output unknown after reset | pass | `four-state-10` (`final-engine-13`, `final-tile-10`) |
 
 ## Status
 
