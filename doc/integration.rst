@@ -442,15 +442,14 @@ Views
 
 ``make handoff RUN_NAME=name`` writes the views into build/handoff from
 the final databases of both levels and the extracted parasitics of their
-sign-off runs. No hand-off run has been made yet. The views are to come
-from the tile of ``final-tile-7`` (``final-tile-6``'s inputs built again,
-with the same figures) and the engine of ``final-engine-9``, the current
-layout, which is still being routed. Neither level is signed off. The
-tile's sign-off (``final-tile-7``) gives SIGNOFF OPEN, with 27 checks
-passing and its drop open (0.79% on ``VDD`` against 0.75%). The current
-engine layout has no sign-off yet, and the last engine sign-off
-(``final-engine-7``) left its drop, one port register's clock skew and
-11 gate-level runs open.
+sign-off runs. The last hand-off run, ``make handoff
+RUN_NAME=final-engine-13``, wrote them from the tile of ``final-tile-10``
+and the engine of ``final-engine-13`` at 7067ecc (its manifest names the
+commit, with runs/signoff.csv changed by the sign-off's record). Neither
+level is signed off: the tile's sign-off gives SIGNOFF OPEN on one clock
+pin's slew, and the engine's on one setup endpoint, one slew pin and the
+tile's open run (`Clocks`_, `Port timing`_ and the README list them). The
+views are not released.
 
 .. list-table::
    :header-rows: 1
@@ -469,10 +468,12 @@ engine layout has no sign-off yet, and the last engine sign-off
    * - Liberty
      - lib/spgemm_engine_slow.lib, _fast.lib, _typical.lib, and the same
        three of spgemm_tile
-     - ``write_timing_model`` on each level's final database with that
+     - The tile's: ``write_timing_model`` on its final database with that
        corner's parasitics and the ``func`` constraints, one corner a
-       session, with no driving cells or output loads. The engine's session
-       reads the tile's Liberty of the same corner.
+       session, with no driving cells or output loads. The engine's: the
+       same in OpenSTA on both levels' final netlists and SPEF, the tile
+       as logic rather than as its Liberty (flow/handoff/engine_liberty.tcl),
+       since the tile's view has scalar checks found at a zero input slew
    * - Netlists
      - verilog/spgemm_engine.v, verilog/spgemm_tile.v
      - Each level's final netlist, with the tile as a cell of the engine
@@ -494,8 +495,8 @@ engine layout has no sign-off yet, and the last engine sign-off
    * - Budget records
      - budget/port_budget_*.csv, budget/clocks_*.rpt
      - The tile port budget records and the clock reports of the flat runs
-       in runs/flat/, at present those of ``flat-1`` and ``flat-2`` on the
-       previous layout
+       in runs/flat/: the clock reports and the final record of ``flat-6``,
+       and the first and revised records of ``flat-1`` and ``flat-2``
    * - Manifest
      - manifest.txt
      - Size, SHA-256 and source of every view, with the run name and the
@@ -510,8 +511,12 @@ driving cells, loads, derates or uncertainty), and allows 1.0 ps an arc.
 side and layer and to within 0.001 um of its place in the placed database,
 the LEF's size to the die, and the supply pins to M9. Each has a case that
 must fail, in which ``check-liberty-arcs-fails`` holds the FF view to the
-SS flat figures and ``check-lef-pins-fails`` moves ``clk`` by 2 um. Neither
-check nor either failing case has run yet, since no views have been written.
+SS flat figures and ``check-lef-pins-fails`` moves ``clk`` by 2 um. On the
+views of ``final-engine-13``, ``check-liberty-arcs-slow`` passed (612
+ports, 2,348 flat figures, the 4 arcs of the clock tree's path not
+compared), as did ``check-liberty-arcs-fast``, and ``check-lef-pins`` held all 614
+signal pins (296 west, 135 east, 183 south) and the supply pins to the placed
+database. Both failing cases failed, as they must.
 
 The Liberty view has these limits:
 
@@ -522,10 +527,10 @@ The Liberty view has these limits:
   reports for each group of ports (its early column) and which has not been
   measured yet. Hold at the engine's outputs must be timed on the netlists
   and SPEF with the integration constraints.
-- The engine's view times the scan ports through the tile's Liberty, and
-  flat timing through the tile's netlist, so the two can differ on the scan
-  arcs, which ``check-liberty-arcs`` compares too. That difference has not
-  been measured yet.
+- The engine's view was first written through the tile's Liberty, whose
+  scalar checks made the ``scan_in`` hold arcs read up to 120.7 ps above
+  flat timing at SS on ``final-engine-12``; written flat on both levels'
+  netlists, its arcs agree with flat timing.
 - The Liberty covers ``func`` only. ``shift`` is timed on the netlists
   with the shift constraints.
 

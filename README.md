@@ -63,6 +63,7 @@ SIGNOFF OPEN on one setup endpoint, one slew pin and the tile's open run
 | tile port budget record | every port within budget | every early edge met at FF (`rst_n` was 1.4 ps early in `flat-5`), `res_data` 235.6 ps against 250, `fib_data` 597.7 ps against 700; late at SS: `fib_k_dim` 517.6 ps against 450 (470.7 in `flat-5`), `fib_cols` 27.8 ps, `fib_rows` 15.5 ps, `fib_first`, `fib_end` and `fib_keep_error` 1.2 to 3.9 ps; open | `flat-6` |
 | scan shift, every chain | all pass | tile 4 of 4, engine 36 of 36 (65,939 scan flops) | `shift-10` (`final-engine-13`, `final-tile-10`) |
 | four-state simulation, final netlists | no control output unknown after reset | pass | `four-state-10` (`final-engine-13`, `final-tile-10`) |
+| hand-off views | Liberty arcs and LEF pins as the layout | 30 views; the engine Liberty's arcs equal flat timing within 1.0 ps at SS and FF, 614 LEF pins at their places; both failing cases fail | `make handoff RUN_NAME=final-engine-13`, `make -k check-handoff` |
 
 ## Status
 
@@ -125,6 +126,7 @@ package is installed.
 | `make final-tile`, `make final-engine` | each level to GDS; the engine builds the tile first, and takes views of the globally routed tile up to its tree and the final views from its global routing on, so `make -j2 final-engine` runs the engine's first stages beside the tile's detailed routing; the finish step runs only when the routed database is newer than the GDS; after the engine's finish, sign-off's slack and slew of the finished engine (`signoff run --only slack,electrical`, about 2 minutes) feed the in-place SLVT swap (`make eco-vt-engine`), and the finish runs again if a cell changed |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, then the project's own checks: floorplan and Vt targets, scan shift through every chain, four-state simulation of the netlists, flat timing in both modes at both corners (slack, slew and load over both levels, and the ports against the neighbours' registers), clock latency and skew per tile, and the tile port budget record; `SIGNOFF_ARGS` is passed to each `signoff run` (for instance `--record -j 14`) |
 | `make signoff-tile`, then `make signoff SIGNOFF_LEVELS=engine` | the same in two parts, so that the tile's sign-off runs beside the engine's route stage |
+| `make handoff RUN_NAME=run`, `make -k check-handoff` | the hand-off views of both levels into build/handoff with a manifest, and the checks of the engine's Liberty arcs against flat timing and of its LEF pins against the floorplan |
 | `python3 model/generate_cases.py` | writes the bench's cases in tests/cases from the reference model |
 
 Build output goes to `build/`. `make signoff` takes several hours and runs
