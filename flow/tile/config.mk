@@ -30,6 +30,13 @@ export SPGEMM_SCAN_CHAINS = 0 1 2 3
 
 # clock tree
 export SPGEMM_CLOCK_PORTS = clk
+# One flop that placement put 85 um from its leaf had 65.8 ps of clock slew
+# at TT against 60 (final-tile-10), where placement's estimate at SS read
+# 61.4 ps, so the routed wire added more than the corner took off. Sinks over
+# 50 ps at SS on placement's estimate get a stronger buffer or one of their
+# own (flow/common/clock_balance.tcl); 16 sinks of final-tile-10's tree read
+# over 50.
+export SPGEMM_CLOCK_SINK_SLEW = 50
 
 # restart a stage when its own scripts change
 SPGEMM_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)
