@@ -40,6 +40,11 @@ module spgemm_collector (
   logic [SLOTS-1:0] issue;
   logic [SLOTS-1:0] row_in;
   logic [SLOTS-1:0] row_out;
+  logic [SLOTS-1:0] row_chosen;
+  logic [4:0]       reserved_kept [SLOTS];
+  logic [4:0]       reserved_left [SLOTS];
+  logic [2:0]       rows_kept [SLOTS];
+  logic [2:0]       rows_left [SLOTS];
   logic [7:0]       request_next;
 
   // band registers
@@ -214,10 +219,17 @@ module spgemm_collector (
   assign output_load = output_free & output_found;
   assign handshake   = m_axis_result_tvalid & m_axis_result_tready;
 
+  // m_axis_result_tready arrives late in the cycle, so each slot's counts are
+  // computed for both outcomes and the departing row selects between them last.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      row_in[s]  = return_valid[s] & (receive_count[s][1:0] == 2'd3);
-      row_out[s] = output_load & (output_slot == 2'(s));
+      row_in[s]        = return_valid[s] & (receive_count[s][1:0] == 2'd3);
+      row_chosen[s]    = output_found & (output_slot == 2'(s));
+      row_out[s]       = row_chosen[s] & output_free;
+      reserved_kept[s] = reserved[s] + {4'd0, issue[s]};
+      reserved_left[s] = reserved_kept[s] - 5'd4;
+      rows_kept[s]     = complete_rows[s] + {2'd0, row_in[s]};
+      rows_left[s]     = rows_kept[s] - 3'd1;
     end
   end
 
@@ -246,8 +258,8 @@ module spgemm_collector (
           end
         end
 
-        reserved[s]      <= reserved[s] + {4'd0, issue[s]} - (row_out[s] ? 5'd4 : 5'd0);
-        complete_rows[s] <= complete_rows[s] + {2'd0, row_in[s]} - {2'd0, row_out[s]};
+        reserved[s]      <= row_out[s] ? reserved_left[s] : reserved_kept[s];
+        complete_rows[s] <= row_out[s] ? rows_left[s] : rows_kept[s];
         if (row_out[s]) begin
           read_row[s] <= read_row[s] + 2'd1;
         end

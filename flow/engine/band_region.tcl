@@ -34,30 +34,49 @@ foreach row [$block getRows] {
   }
   set site [[$row getSite] getWidth]
   set origin [$box xMin]
+  if {![info exists band_west] || [$box xMin] < $band_west} {
+    set band_west [$box xMin]
+  }
 }
 set lower_top $rows_low
 set upper_bottom $rows_high
 set die [$block getDieArea]
-set half [expr {[ord::microns_to_dbu $::env(SPGEMM_BAND_REGION_WIDTH)] / 2}]
-set centre [expr {$origin + round((([$die xMin] + [$die xMax]) / 2 - $origin) / double($site)) * $site}]
-set half [expr {round($half / double($site)) * $site}]
-# Global placement holds only a fence's group, so the region is exclusive and
-# kept narrow: the clock trunk's centre buffers are legalized out of it.
-set region [odb::dbRegion_create $block band_register]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {$centre - $half}] $lower_top [expr {$centre + $half}] $upper_bottom
-set group [odb::dbGroup_create $region band_register]
 
-set held 0
-foreach inst [$block getInsts] {
-  foreach pattern $::env(SPGEMM_BAND_REGISTERS) {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr held
-      break
+# Global placement holds only a fence's group, so each region is exclusive and
+# kept narrow: the clock trunk's centre buffers are legalized out of it.
+proc hold_cells {block name from to low high patterns} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $from $low $to $high
+  set group [odb::dbGroup_create $region $name]
+  set held 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr held
+        break
+      }
     }
   }
+  utl::info FLW 948 [format "%s: %d cells held to x %.1f to %.1f um, y %.1f to %.1f um." $name $held \
+    [ord::dbu_to_microns $from] [ord::dbu_to_microns $to] [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
 }
-utl::info FLW 948 [format "Band register: %d cells held to %.1f um around x = %.1f um, y %.1f to %.1f um." $held \
-  $::env(SPGEMM_BAND_REGION_WIDTH) [ord::dbu_to_microns $centre] [ord::dbu_to_microns $lower_top] \
-  [ord::dbu_to_microns $upper_bottom]]
+
+proc on_site {x origin site} {
+  return [expr {$origin + round(($x - $origin) / double($site)) * $site}]
+}
+
+set half [ord::microns_to_dbu [expr {$::env(SPGEMM_BAND_REGION_WIDTH) / 2.0}]]
+set centre [on_site [expr {([$die xMin] + [$die xMax]) / 2}] $origin $site]
+hold_cells $block band_register [on_site [expr {$centre - $half}] $origin $site] \
+  [on_site [expr {$centre + $half}] $origin $site] $lower_top $upper_bottom $::env(SPGEMM_BAND_REGISTERS)
+
+# The input register and the state that decides the registered tready sit at
+# the west end, beside the fiber ports. Placed by the band register, 300 um
+# east, the path from tdest to tready spent 162 ps in wire and missed setup
+# by 2.7 ps (final-engine-13), 81.3 ps against the neighbors' registers.
+set west [ord::microns_to_dbu $::env(SPGEMM_INPUT_REGION_OFFSET)]
+set west_width [ord::microns_to_dbu $::env(SPGEMM_INPUT_REGION_WIDTH)]
+hold_cells $block input_register [on_site [expr {$band_west + $west}] $origin $site] \
+  [on_site [expr {$band_west + $west + $west_width}] $origin $site] $lower_top $upper_bottom $::env(SPGEMM_INPUT_REGISTERS)

@@ -89,6 +89,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(SPGEMM_FLOW)/engine/band_region.tcl
 export SPGEMM_BAND_REGISTERS = u_distributor.fib_* u_distributor.u_band_gate.*
 export SPGEMM_BAND_REGION_WIDTH = 24
+export SPGEMM_INPUT_REGISTERS = u_distributor.in_* u_distributor.s_axis_fiber_tready* u_distributor.u_input_gate.* \
+  u_distributor.open* u_distributor.cadence* u_distributor.credit* u_distributor.remaining*
+export SPGEMM_INPUT_REGION_OFFSET = 2
+export SPGEMM_INPUT_REGION_WIDTH = 20
 export POST_GLOBAL_PLACE_TCL = $(SPGEMM_FLOW)/common/scan_stitch.tcl
 export SPGEMM_SCAN_CHAINS = 32 33 34 35
 export SPGEMM_SCAN_CLOCK_CHAINS = s_axil_aclk:35
