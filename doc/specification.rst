@@ -512,6 +512,14 @@ west end beside its own inputs, and ``fib_data`` crossed about 600 um of band
 to tiles 3 and 7 and arrived 114.5 ps after its budget (``flat-3``). From the
 centre the farthest tile pin lies about 340 um away.
 
+The input register, the registered ``s_axis_fiber_tready`` and the state
+that decides it (the load flags, cadence, credits and fiber counts) stand in
+a second fence, 20 um wide, 2 um from the band's west end. Drawn towards the
+band register, they sat about 300 um east of the fiber ports
+(``final-engine-13``), and the path from ``s_axis_fiber_tdest`` to
+``tready`` spent 162 ps of its 433 ps in wire and buffers. It missed setup
+by 2.7 ps, and by 81.3 ps against the neighbors' registers (``flat-6``).
+
 Tile signals use M1 to M6, engine signals M1 to M7, and M8 and M9 carry only
 power.
 
@@ -633,8 +641,8 @@ The tree builder copies a clock gate whose registers lie in far-apart groups
 and places each copy by its group, but the copies share the one enable net.
 At the engine the distributor's input gate got a copy at the west edge, 236
 um from the gate that forms its enable, since the enable combines
-``s_axis_fiber_tvalid`` at the west edge with the registered ``tready`` in the
-middle of the band. Each clock gate whose enable is formed more than 50 um
+``s_axis_fiber_tvalid`` at the west edge with the registered ``tready``, then
+in the middle of the band (``final-engine-10``). Each clock gate whose enable is formed more than 50 um
 away therefore gets its own copy of that logic (the last gate with more than
 one input and the inverters after it), placed beside it before timing repair
 (``gate_enable.tcl``).

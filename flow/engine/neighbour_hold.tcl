@@ -10,13 +10,13 @@
 # capture, so the limit is the neighbours' latency itself, plus
 # SPGEMM_NEIGHBOUR_HOLD_MARGIN. At SS the same limit lies below the
 # neighbours' 595 ps, and the delay that the repair adds at FF grows by
-# about half at SS. A limit below the port's own check is left out.
+# about half at SS. A limit below the port's own check is left out. The
+# chains' outputs are held too: left out, scan_out[35] missed hold at the
+# neighbours by 60.8 ps at FF (flat-6).
 set neighbour_latency $::env(SPGEMM_NEIGHBOUR_LATENCY)
 set outputs {}
 set references {}
 foreach port [get_ports -filter "direction == output"] {
-  set name [get_name $port]
-  if {[string match scan_out* $name]} continue
   # a path end lives only until the next search, so each is read at once
   set required {}
   foreach corner {slow fast} {
