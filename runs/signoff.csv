@@ -18,15 +18,15 @@ spgemm_engine,wire_length_um,550151
 spgemm_tile,bench_input_beats_per_kcycle,1000
 spgemm_tile,bench_intersection_width,3
 spgemm_tile,bench_products_per_kcycle,21416
-spgemm_tile,cell_area_um2,6588.03
+spgemm_tile,cell_area_um2,6590.15
 spgemm_tile,core_area_um2,23342.5
 spgemm_tile,die_area_um2,24007.7
 spgemm_tile,excepted_endpoints,0
 spgemm_tile,exceptions,2
-spgemm_tile,hold_slack_ns,0.00491
+spgemm_tile,hold_slack_ns,0.004699
 spgemm_tile,period_ns,1
-spgemm_tile,power_mw,74.6228
-spgemm_tile,setup_slack_ns,0.005941
+spgemm_tile,power_mw,74.6694
+spgemm_tile,setup_slack_ns,0.007013
 spgemm_tile,synth_cells,35791
 spgemm_tile,timed_endpoints,32854
-spgemm_tile,wire_length_um,259754
+spgemm_tile,wire_length_um,259642

@@ -38,13 +38,13 @@ SIGNOFF OPEN on one setup endpoint, one slew pin and the tile's open run
 | bench runs | all pass | 15 of 15 on the RTL | `final-engine-13` sign-off |
 | mutants, engine and tile | 26 of 30, 14 of 20 in control | pass at both levels | `final-engine-13` and `final-tile-10` sign-offs |
 | coverage, both levels | 90% of lines and branches | pass at both levels | same runs |
-| tile cells | planned 26,000 | 35,791 synthesized, 44,860 placed | `final-tile-10` |
-| tile outline | 52% starting utilization | 161.1 x 149.0 um (24,008 um2), 51.7% at start, 56.8% routed | `final-tile-10` |
-| tile setup and hold, both modes | no violation | +5.9 ps at SS, +4.9 ps at FF (after the SLVT swap of 118 cells; -11.5 ps at SS before it, `final-tile-9`) | `final-tile-10` sign-off |
-| tile DRC, LVS, equivalence, RTL, gate-level runs, slew | clean | pass | `final-tile-10` sign-off |
-| tile clock | slew at most 60 ps | latency 267.7 ps, skew 41.0 ps, port skew 13.9 ps; slew 65.8 ps at TT on one flop placed 85 um from its leaf, open | `final-tile-10` sign-off |
-| tile power | (estimate) | 74.6 mW at the workload | `final-tile-10` sign-off |
-| tile static IR drop | at most 0.75% | 0.561% VDD, 0.514% VSS (0.791% in `final-tile-8`, before the row-end straps) | `final-tile-10` sign-off |
+| tile cells | planned 26,000 | 35,791 synthesized, 44,877 placed | `final-tile-11` |
+| tile outline | 52% starting utilization | 161.1 x 149.0 um (24,008 um2), 51.7% at start, 56.8% routed | `final-tile-11` |
+| tile setup and hold, both modes | no violation | +7.0 ps at SS, +4.7 ps at FF (after the SLVT swap of 132 cells; -12.9 ps at SS before it) | `final-tile-11` sign-off |
+| tile DRC, LVS, equivalence, RTL, gate-level runs, slew | clean | pass | `final-tile-11` sign-off |
+| tile clock | slew at most 60 ps | latency 269.0 ps, skew 49.5 ps, port skew 12.4 ps, slew 38.9 ps at most (65.8 ps in `final-tile-10`, before sinks over 50 ps at SS got a stronger leaf) | `final-tile-11` sign-off |
+| tile power | (estimate) | 74.7 mW at the workload | `final-tile-11` sign-off |
+| tile static IR drop | at most 0.75% | 0.561% VDD, 0.514% VSS (0.791% in `final-tile-8`, before the row-end straps) | `final-tile-11` sign-off |
 | SLVT share, tile | at most 28% of cells | 6.8% of 44,860 cells, every flop on its chain | `final-tile-10` floorplan check |
 | engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-13` sign-off |
 | engine routing | no overflow, no DRC | 0 router markers; routing, DRC (483 of 2,415 windows) and LVS pass | `final-engine-13` sign-off |
