@@ -15,21 +15,19 @@ and the ports and registers in [doc/interface.rst](doc/interface.rst).
 ## Targets and results
 
 Figures come from the runs named in [runs/README.rst](runs/README.rst), with
-W = 3. Both levels were built from an empty build folder in a clean
-checkout, the flow's files taken as they landed between a475c6d and
-7067ecc, each before the stage that reads it, so that the files of 7067ecc
-give the same stages (runs/README.rst lists what each stage read). The tile's figures are from `final-tile-10`
-(the route of `final-tile-9` and the in-place SLVT swap of `make
-final-tile`) and its whole `signoff run --record`; the engine's are from
-`final-engine-13` (views of `final-tile-10`, then the SLVT swap of `make
-final-engine`) and its whole `signoff run --record` (runs/signoff.csv).
-Flat timing, the clock report over both levels and the port budget record
-are from `flat-6` on those two layouts. Slack is at SS with 5% OCV and
-30 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only
-views are estimates. The design is not signed off: the tile's `signoff
-run` gives SIGNOFF OPEN on one clock pin's slew, and the engine's gives
-SIGNOFF OPEN on one setup endpoint, one slew pin and the tile's open run
-(`levels`).
+W = 3. The tile's figures are from `final-tile-11`, built from an empty
+build folder in a clean checkout of 2439b33, and its whole `signoff run
+--record`, which gives SIGNOFF PASS. The engine's figures are still from
+`final-engine-13` (views of `final-tile-10`) and its whole `signoff run
+--record` (runs/signoff.csv), and flat timing, the clock report over both
+levels and the port budget record from `flat-6` on that engine and
+`final-tile-10`; runs/README.rst lists what each stage of those runs read.
+The engine built on `final-tile-11` with the input register at the west
+end of the band (`final-engine-14`) is in progress. Slack is at SS with 5%
+OCV and 30 ps of setup uncertainty. Figures that rest on the SRAMs'
+typical-only views are estimates. The design is not signed off: the
+engine's `signoff run` of `final-engine-13` gives SIGNOFF OPEN on one
+setup endpoint, one slew pin and the tile's run of that time (`levels`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -85,10 +83,6 @@ functional output, and the early edge of every tile input budget.
 
 Open, each with its figure in signoff/pending:
 
-- the tile (`final-tile-10`): one flop's clock pin at 65.8 ps of slew at
-  TT against 60, a flop that placement put 85 um from its leaf; the fix is
-  the balancing's repair of sinks over the limit, which the engine's tree
-  uses, and a new tree for the tile;
 - the engine (`final-engine-13`): setup -2.7 ps at SS on the registered
   `s_axis_fiber_tready`, about twelve levels from `tdest` and `tuser`, whose
   fix is in the RTL (readiness precomputed from registered state); one pin
