@@ -70,35 +70,46 @@ and its cases, the full-size RTL of both levels, the engine testbench,
 mutants and coverage, constraints by mode, the flow of both levels with
 floorplans, power grids, scan chains, clock trees, an ECO stage after
 detailed routing and an in-place SLVT swap stage at both levels, the tile
-routed to GDS with a whole `signoff run` that passes every check but one
-clock pin's slew, the engine routed to GDS with hold, clocks, RTL, routing,
+routed to GDS and signed off (`final-tile-11`, SIGNOFF PASS), the engine routed to GDS with hold, clocks, RTL, routing,
 LVS and drop passing at sign-off, and the scripts for flat timing, the
 clock report, the port budget records, the drop split by layer and the
 hand-off views with their checks. `make signoff` chains all of it.
 
-Closed since the last figures: the drop over both levels (2.772% on VDD,
-2.753% on VSS, each level within its share), the spread of the eight tile
-clock pins (5.6 ps), the output hold at the neighbours' registers on every
-functional output, and the early edge of every tile input budget.
+Closed since the last figures: the tile's sign-off (`final-tile-11`,
+SIGNOFF PASS in 27 checks, clock slew 38.9 ps at most after the balancing's
+repair of sinks over 50 ps at SS).
+
+Changed and not yet signed off: the fiber input register, the registered
+`s_axis_fiber_tready` and the state behind it now stand in a fence at the
+band's west end, beside their ports, and the collector's slot counts take
+`m_axis_result_tready` in their last level. The engine built with them on
+`final-tile-11` (`final-engine-14`) had the band register's clock gate as
+its worst setup endpoint before the ECO (-9.1 ps, repaired to +0.3 ps), but
+its route stage stopped in the incremental global routing after the ECO,
+with no GDS (runs/README.rst). The ECO now also holds the scan outputs at
+the neighbours' registers.
 
 Open, each with its figure in signoff/pending:
 
 - the engine (`final-engine-13`): setup -2.7 ps at SS on the registered
-  `s_axis_fiber_tready`, about twelve levels from `tdest` and `tuser`, whose
-  fix is in the RTL (readiness precomputed from registered state); one pin
-  at 0.326 ns of slew, a BUFx2 repeater that needs a larger cell and a new
-  route; and `levels`, open while the tile's run is;
+  `s_axis_fiber_tready`, whose path spent 162 ps in 300 um of wire from the
+  west edge; one pin at 0.326 ns of slew, a BUFx2 repeater that needs a
+  larger cell and a new route; and `levels`, since that engine was built on
+  the views of the open `final-tile-10`;
 - flat timing (`flat-6`): the same setup miss (-0.4 ps flat), 13 pins over
   the slew limit on tile input nets at SS (914 in `flat-5`), against the
   neighbours' registers setup -81.3 ps and -66.0 ps on the two `tready`
   paths and hold -30.4 ps at SS and -60.8 ps at FF on `scan_out[35]`, which
   the ECO's output hold left out;
 - the tile input budgets on the late edge (`fib_k_dim` 517.6 ps against
-  450, five other control inputs 1.2 to 27.8 ps late), worse than in
-  `flat-5` after the ECO's slew repair and hold buffers on those nets;
+  450, five other control inputs 1.2 to 27.8 ps late): the ECO's timing
+  repair reads its slew buffers' new nets on wire load models, which left
+  `fib_k_dim` 41.5 ps inside its limit where flat timing of the routed
+  result reads it 67.6 ps past;
 - release 1.0, which needs nothing open;
 - folding the repeated assertion guards of the tile's RTL into one module,
-  which waits for the next tile build. The bench's AXI4-Lite write and read
+  which waits for the next tile build (`final-tile-11` was built on the RTL
+  as it stood). The bench's AXI4-Lite write and read
   response tasks repeat each other's shape on different channels and were
   left as two tasks.
 
