@@ -43,7 +43,7 @@ setup endpoint, one slew pin and the tile's run of that time (`levels`).
 | tile clock | slew at most 60 ps | latency 269.0 ps, skew 49.5 ps, port skew 12.4 ps, slew 38.9 ps at most (65.8 ps in `final-tile-10`, before sinks over 50 ps at SS got a stronger leaf) | `final-tile-11` sign-off |
 | tile power | (estimate) | 74.7 mW at the workload | `final-tile-11` sign-off |
 | tile static IR drop | at most 0.75% | 0.561% VDD, 0.514% VSS (0.791% in `final-tile-8`, before the row-end straps) | `final-tile-11` sign-off |
-| SLVT share, tile | at most 28% of cells | 6.8% of 44,860 cells, every flop on its chain | `final-tile-10` floorplan check |
+| SLVT share, tile | at most 28% of cells | 6.8% of 44,877 cells, every flop on its chain | `final-tile-11` floorplan check |
 | engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-13` sign-off |
 | engine routing | no overflow, no DRC | 0 router markers; routing, DRC (483 of 2,415 windows) and LVS pass | `final-engine-13` sign-off |
 | engine setup and hold, both modes | no violation | setup -2.7 ps at SS on one endpoint, the registered `s_axis_fiber_tready`, open; hold +8.7 ps | `final-engine-13` sign-off |
@@ -59,7 +59,7 @@ setup endpoint, one slew pin and the tile's run of that time (`levels`).
 | clock skew over both levels | at most 100 ps | 72.2 ps at SS, 80.6 ps at FF | `flat-6` |
 | eight tile clock pins | within 15 ps | 5.6 ps at SS, 6.1 ps at FF (19.6 ps in `flat-5`, before the trunk's centre buffer joined the band register's fence) | `flat-6` |
 | tile port budget record | every port within budget | every early edge met at FF (`rst_n` was 1.4 ps early in `flat-5`), `res_data` 235.6 ps against 250, `fib_data` 597.7 ps against 700; late at SS: `fib_k_dim` 517.6 ps against 450 (470.7 in `flat-5`), `fib_cols` 27.8 ps, `fib_rows` 15.5 ps, `fib_first`, `fib_end` and `fib_keep_error` 1.2 to 3.9 ps; open | `flat-6` |
-| scan shift, every chain | all pass | tile 4 of 4, engine 36 of 36 (65,939 scan flops) | `shift-10` (`final-engine-13`, `final-tile-10`) |
+| scan shift, every chain | all pass | tile 4 of 4 on `final-tile-11` (`shift-11`, with both failing cases failing); engine 36 of 36 (65,939 scan flops) on `final-engine-13` | `shift-10`, `shift-11` |
 | four-state simulation, final netlists | no control output unknown after reset | pass | `four-state-10` (`final-engine-13`, `final-tile-10`) |
 | hand-off views | Liberty arcs and LEF pins as the layout | 30 views; the engine Liberty's arcs equal flat timing within 1.0 ps at SS and FF, 614 LEF pins at their places; both failing cases fail | `make handoff RUN_NAME=final-engine-13`, `make -k check-handoff` |
 
