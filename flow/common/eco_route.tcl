@@ -126,6 +126,18 @@ proc eco_route {} {
     return
   }
 
+  # The repairs read the extracted wires of the nets that they leave alone,
+  # and each net that they create or reconnect is estimated by
+  # SPGEMM_ECO_ESTIMATE (placement: Steiner trees on the layers' average RC;
+  # global_routing: its incremental global route). Left unset, OpenROAD's
+  # resizer times such nets on wire load models (EST-0027): in
+  # final-engine-15, hold cells went onto the keep check's path with 32.6 ps
+  # of setup lost, and BUFx2 repeaters drove 150 um of wire at 0.613 ns.
+  if {[info exists ::env(SPGEMM_ECO_ESTIMATE)]} {
+    est::set_parasitics_src $::env(SPGEMM_ECO_ESTIMATE)
+    utl::info FLW 969 "ECO: nets that the repairs create or reconnect are estimated from $::env(SPGEMM_ECO_ESTIMATE)."
+  }
+
   # cells before the repair, and their masters; placed cells are locked for
   # the repair and its legalization, so that only new cells move
   set masters [dict create]

@@ -39,6 +39,15 @@ export PRE_FINAL_REPORT_TCL = $(SPGEMM_FLOW)/engine/final_report.tcl
 # setup miss (flow/common/eco_route.tcl).
 export POST_DETAIL_ROUTE_TCL = $(SPGEMM_FLOW)/common/eco_route.tcl
 export SPGEMM_ECO_HOLD_MARGIN = 15
+# The ECO's repairs estimate each net that they create or reconnect by
+# Steiner trees on placement and keep the extracted wires of the others.
+# On final-engine-15's database from before its ECO the repair then read
+# 7 setup misses under the tile budgets and mended them (setup +4.6 ps, hold
+# at the 15 ps margin, 1,812 hold cells where the wire load models had taken
+# 2,557 and missed setup by 32.6 ps at sign-off). Estimates from global
+# routing stop the resizer (RSZ-0074): the routes loaded from the routed
+# database do not reach every pin.
+export SPGEMM_ECO_ESTIMATE = placement
 # The routed clock wires run on lower layers than the balancing estimates, so
 # that some branches come out later than their goal: on final-engine-9's
 # extracted wires the fiber input registers stood 60 to 130 ps after the
