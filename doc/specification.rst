@@ -557,9 +557,9 @@ distances from the pin.
    * - Segment
      - Budget at SS
    * - Engine pin to each tile's clock pin
-     - 325 ps, the eight within 15 ps of each other
+     - 315 ps, the eight within 15 ps of each other
    * - Tile clock pin to every flop and SRAM clock pin in the tile
-     - 270 ps, with 45 ps of skew inside the tile
+     - 280 ps, with 50 ps of skew inside the tile
    * - Engine pin to any sink
      - at most 595 ps
    * - Skew over all sinks of both levels, ``s_axil_aclk`` included
@@ -573,8 +573,18 @@ pins (runs ``final-tile-6`` and ``flat-2``). The tile therefore keeps 270 ps
 and 45 ps. The engine's trunk may then take the rest of the 595 ps, which is
 595 - 270 = 325 ps. The plan's first split of 270 ps and 40 ps left the trunk
 no room for its six stages across 340 um of band (307.6 ps in ``flat-2``).
-Inside the 100 ps window the tiles' sinks take at most 45 + 15 = 60 ps, so
-the top's own registers may start up to 40 ps before the earliest tile sink.
+
+The split was revised once more on the signed-off tile. ``final-tile-11``
+reaches its latest sink 269.0 ps after its clock pin in its own sign-off
+and 275.8 ps in flat timing (``flat-7``), where the trunk's last buffers
+drive the tile's clock pin with a slower edge than the tile's own
+sign-off assumes; its sinks span 49.5 ps in both. The tile keeps 280 ps and
+50 ps, which leaves 4.2 ps above the flat figure for the edge at the pin.
+The trunk then has 595 - 280 = 315 ps; the routed trunk of ``flat-7``
+takes 233.0 to 241.5 ps. Inside the 100 ps window the tiles' sinks take at
+most 50 + 15 = 65 ps, so the top's own registers may start up to 35 ps
+before the earliest tile sink (``flat-7``: the top's earliest register at
+466.7 ps, the tiles' earliest sink at 458.8 ps, all sinks within 71.5 ps).
 
 The tile's latency is handed to the top as an offset at each tile clock
 pin, as in the latency-aware clock tree of "CU3D: A Comprehensive

@@ -143,7 +143,9 @@ foreach row $rows {
   lappend lines [join $cells "  "]
 }
 
-# budgets
+# budgets: the requirements' 595 ps and 100 ps, and the plan's split of the
+# specification's clock tree section (315 ps trunk, 280 ps and 50 ps inside
+# a tile, the eight tile pins within 15 ps)
 set failed 0
 proc budget {label value limit detail} {
   global lines failed
@@ -163,11 +165,11 @@ set worst_skew [lindex [lsort -real -stride 2 -index 1 $tile_skew] end-1]
 budget "latency, clock pin to every sink" [lindex $all 2] 595 ", [lindex $all 0] sinks"
 budget "skew over all sinks of both levels" [expr {[lindex $all 2] - [lindex $all 1]}] 100 \
   ", [format "%.1f to %.1f" [lindex $all 1] [lindex $all 2]]"
-budget "engine clock pin to each tile clock pin" [tcl::mathfunc::max {*}$tile_pin_values] 325 ", $worst_tile_pin"
+budget "engine clock pin to each tile clock pin" [tcl::mathfunc::max {*}$tile_pin_values] 315 ", $worst_tile_pin"
 budget "spread of the eight tile clock pins" \
   [expr {[tcl::mathfunc::max {*}$tile_pin_values] - [tcl::mathfunc::min {*}$tile_pin_values]}] 15 ""
-budget "tile clock pin to every sink of that tile" [dict get $pin_to_sink $worst_reach] 270 ", $worst_reach"
-budget "skew inside each tile" [dict get $tile_skew $worst_skew] 45 ", $worst_skew"
+budget "tile clock pin to every sink of that tile" [dict get $pin_to_sink $worst_reach] 280 ", $worst_reach"
+budget "skew inside each tile" [dict get $tile_skew $worst_skew] 50 ", $worst_skew"
 
 set report [open $::env(FLAT_REPORT) w]
 flat_header $report "clock latency and skew"
