@@ -179,9 +179,8 @@ route-engine: grt-engine
 	$(ENGINE) route
 
 # After the finish, sign-off's timing of the finished engine gives the last
-# setup and slew misses, which the SLVT swap (eco-vt-engine) takes in place,
-# and slew misses on long wires, which get repeaters along the routed wires
-# (eco-slew-engine); if either changed a cell, the finish runs again. The stamp marks a route stage
+# setup and slew misses, which the SLVT swap (eco-vt-engine) takes in place;
+# if it changed a cell, the finish runs again. The stamp marks a route stage
 # whose swap has run. That signoff run exits 1 when a check fails, which is
 # what the swap is for, so its reports decide: the run empties its folder
 # first, and a run that wrote no slew report stops here.
@@ -194,8 +193,7 @@ final-engine: route-engine
 	@if [ $(ENGINE_VT_STAMP) -nt $(ENGINE_RESULTS)/5_2_route_before_eco.odb ]; then echo "engine SLVT swap up to date"; else \
 	  signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_VT_SIGNOFF); \
 	  test -f $(ENGINE_VT_SIGNOFF)/timing/func/SS/max_slew.rpt && \
-	  $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && \
-	  $(MAKE) --no-print-directory eco-slew-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && touch $(ENGINE_VT_STAMP) && \
+	  $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && touch $(ENGINE_VT_STAMP) && \
 	  if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi; fi
 
 # The ECO of the route stage again, from the database that the stage kept
@@ -215,8 +213,10 @@ eco-vt-engine:
 	  SPGEMM_ECO_SIGNOFF=$(abspath $(SIGNOFF_ENGINE_OUT)) SPGEMM_ECO_VT_MARGIN=5
 
 # The slew misses that the swap leaves, by repeaters along the routed wires
-# (flow/engine/eco_slew.tcl), from the same sign-off reports; make
-# final-engine runs it after the swap.
+# (flow/engine/eco_slew.tcl), from the same sign-off reports. make
+# final-engine does not run it: on final-engine-16 the detailed router, which
+# lays the split nets again, read 619 violations after its first pass and
+# 539 after its second (12 threads, about 10 minutes a pass), and was stopped.
 .PHONY: eco-slew-engine
 eco-slew-engine:
 	$(ENGINE) run RUN_SCRIPT=$(abspath flow/engine/eco_slew.tcl) RUN_LOG_NAME_STEM=5_2_route_slew \

@@ -81,8 +81,9 @@ export SPGEMM_NEIGHBOUR_HOLD_MARGIN = 5
 # 20% below the limit for the routed wires' detours.
 export SLEW_MARGIN = 20
 
-# Pins still over the slew limit after the SLVT swap get repeaters along
-# their routed wires, one every 80 um of wire or less (flow/engine/eco_slew.tcl;
+# The slew ECO stage (make eco-slew-engine, not part of make final-engine)
+# puts repeaters along the routed wire of each pin still over the slew limit
+# after the SLVT swap, one every 80 um of wire or less (flow/engine/eco_slew.tcl;
 # an 80 um run of M2 or M3 extracts at about 2.5 kOhm and 14 fF).
 export SPGEMM_ECO_SLEW_STEP = 80
 export SPGEMM_ECO_SLEW_CELL = BUFx4f_ASAP7_75t_SL
