@@ -640,7 +640,16 @@ routed engine on extracted wires, takes out every balancing delay buffer
 whose delay no sink below it needs (each sink kept at or after the median of
 the top's register sinks, plus 10 ps, plus its own offset of one step for
 the port registers), and then repairs hold and setup, with hold held 15 ps
-above zero. The clocks of the hardened tiles are not touched.
+above zero. The clocks of the hardened tiles are not touched. Its repairs
+keep the extracted wires of the nets that they leave alone and estimate
+each net that they create or reconnect by a Steiner tree on placement.
+Timed on wire load models instead, the new nets hid a setup miss of
+32.6 ps behind the hold cells of a fiber input (``final-engine-15``); with
+the estimate the engine met setup by 31.1 ps (``final-engine-16``). The
+estimate follows the straight line between pins, so a net that the router
+takes round a tile comes out longer than the repair assumed: six scan
+output nets of ``final-engine-16`` ran 213 to 281 um on M2 and M3 where the
+repair had placed repeaters for about 150 um.
 
 The tree builder puts the clock gates and SRAMs on a macro tree of their own
 and balances it against the register tree with chains of delay buffers. In
