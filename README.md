@@ -20,7 +20,7 @@ build folder in a clean checkout of 2439b33, and its whole `signoff run
 --record`, which gives SIGNOFF PASS. The engine's figures are from
 `final-engine-16` (views of `final-tile-11`; the route stage's ECO of
 506fbc6 run again on `final-engine-15`'s database from before it, then the
-SLVT swap of a454b44's `make final-engine`) and its whole `signoff run
+SLVT swap of the same commit's `make final-engine`) and its whole `signoff run
 --record` (runs/signoff.csv); the engine's floorplan check, scan shift and
 the four-state run of the final netlists come from the project's checks
 run on the same layouts, and flat timing, the clock report over both
