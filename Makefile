@@ -258,7 +258,7 @@ clean:
 	rm -rf build/tile build/engine build/scan build/flat
 
 # checks of every landing; the summary line counts them
-.PHONY: ci check-cases four-state check-flow-tile early-tile early-engine
+.PHONY: ci check-cases four-state reset-sweep check-flow-tile early-tile early-engine
 
 ci:
 	bash scripts/run_ci.sh
@@ -270,6 +270,9 @@ check-cases:
 
 four-state:
 	bash tb/four_state.sh
+
+reset-sweep:
+	$(if $(RTL_DIR),RTL_FILES="$(wildcard $(abspath $(RTL_DIR))/*.sv)") bash tb/reset_sweep.sh
 
 # placement, macros and supplies of the placed tile
 check-flow-tile: place-tile

@@ -18,6 +18,7 @@ function_checks() {
   check model python3 model/test_model.py
   check cases make check-cases
   check four-state make four-state
+  check reset-sweep make reset-sweep
   check signoff-engine signoff run signoff/spgemm_engine.toml --only lock,design,bench,coverage,mutants -j 5 \
     --out build/signoff/ci-engine
 }
