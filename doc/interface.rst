@@ -48,11 +48,14 @@ there is no asynchronous crossing.
    `Result stream`_). ``s_axis_fiber_tready``, ``s_axil_awready``,
    ``s_axil_wready`` and ``s_axil_arready`` are low from R0 + 2 until the
    distributor and the register file have left reset, and
-   ``m_axis_result_tvalid`` is low over the same span. ``tready`` can rise
-   at R1 + 16 at the earliest, and the AXI4-Lite ready signals at the first
-   ``s_axil_aclk`` edge after R1 + 16. An AXI4-Lite
-   transaction that was accepted before R0 is completed after the reset
-   against the reset register file, with a normal response. Because every
+   ``m_axis_result_tvalid`` is low over the same span. ``tready`` rises at
+   R1 + 16, and the AXI4-Lite ready signals at the first ``s_axil_aclk``
+   edge after R1 + 16 unless ``s_axil_aresetn`` holds them low or their
+   channel holds a transaction whose response has not been accepted. An
+   AXI4-Lite transaction accepted before the ready signals fall whose
+   response is not presented by R0 (its valid raised at R0 or earlier) is
+   completed after the reset against the reset register file, with a normal
+   response. Because every
    register write is idempotent, a write that was already performed before
    R0 may be performed a second time, with the same outcome.
 
@@ -146,8 +149,9 @@ discarded.
    * - A beat with ``tuser[1]`` high for a tile that has an open load
      - The open load is closed first. Its missing fibers are empty, and a
        fiber that was partly received ends at its last kept pair. The beat
-       then opens a new load, one cycle later than it would otherwise
-       leave the input register.
+       then opens a new load. It leaves the input register at the second
+       edge after its handshake, or later while its tile has no free fiber
+       set.
      - ``CUT``
    * - A pair whose four ``tkeep`` bits differ
      - The pair is taken as absent.
@@ -165,6 +169,13 @@ discarded.
    * - A pair that would fall beyond segment 63
      - The fiber is truncated before that pair.
      - ``CAPACITY``
+
+Where a beat breaks several rules, ``KEEP`` is judged at each of its pairs,
+and the other rules only at its first pair that is not kept. That pair is
+judged under ``SHORT`` if it is absent, and under ``ORDER``, ``CAPACITY`` or
+both if it is present. The discarded beats of a truncated fiber set
+``KEEP`` where a pair's ``tkeep`` bits differ, and no other flag. A dropped
+beat sets no flag but ``FRAMING``.
 
 After ``rst_n``, every tile has no open load, so beats are dropped per tile
 until a beat with ``tuser[1]`` high arrives for that tile.
@@ -187,10 +198,12 @@ one. Consequently:
   ``tready`` low, until the tile frees one.
 
 A tile holds at most two loads, one computing and one loaded or loading. It
-frees a fiber set when it has computed every result of the load in it. A
-producer avoids the wait in the last case by opening load n + 2 of a tile
-only after the first beat of that tile's result packet n has left, or after
-reading the tile's free-set bit in ``STATUS``.
+frees a fiber set when it has computed every result of the load in it.
+With the result stream stalled, a tile takes four loads, two computed into
+its result banks and two in its fiber sets, and the first beat of a fifth
+waits. A producer avoids the wait in the last case by opening load n + 2 of
+a tile only after the first beat of that tile's result packet n has left, or
+after reading the tile's free-set bit in ``STATUS``.
 
 A beat's first 128-bit word is written into the tile's fiber memory at the
 4th ``clk`` edge after its handshake, and its second word at the 5th, or at
@@ -286,12 +299,13 @@ AXI4-Lite slave, clocked by ``s_axil_aclk``, on the south edge.
 
 The port serves one write and one read at a time. The write address and
 data may arrive in either order or together. The registers lie in the
-``clk`` domain, and each access is handed to them and answered within a few
-``s_axil_aclk`` cycles. When a complete write and a read are waiting at the
-same time, the write is performed first. A read may pass a write whose
-address or data has not arrived yet. Address bits 1 and 0 are ignored.
-A write combines the old value and the write data byte by byte under
-``wstrb``. A write with ``wstrb`` all low changes nothing and is answered
+``clk`` domain, and each access is handed to them and answered within four
+``s_axil_aclk`` cycles of its last address or data handshake, outside a
+reset. When a complete write and a read are waiting at the same time, the
+write is performed first. A read may pass a write whose address or data has
+not arrived yet. Address bits 1 and 0 are ignored. A write combines the old
+value and the write data byte by byte under ``wstrb``. A write with
+``wstrb`` all low to a writable register changes nothing and is answered
 OKAY.
 
 Responses are OKAY (0) or SLVERR (2). A read of an unmapped address returns
@@ -379,7 +393,12 @@ outside the register's range changes nothing and is answered SLVERR.
      - 0
      - Beats dropped under the ``FRAMING`` rule.
 
-The five counters are 32 bits wide and wrap.
+The five counters are 32 bits wide and wrap. A counter or flag shows its
+event at most one ``clk`` cycle after the beat leaves the input register or
+after the output handshake, and ``SHORT``, ``ORDER`` and ``CAPACITY`` five
+cycles after. ``STATUS`` follows the tiles at most two cycles late, and
+``PRODUCTS`` and ``BUSY_CYCLES`` three. A tile's open-load bit falls five
+cycles after its load's last beat leaves the input register.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -409,7 +428,8 @@ Accesses that meet
      - The collector pulls from up to four tiles at once, chosen in
        round-robin order, and their beats interleave in round-robin order.
        The order between tiles is free. Each tile's own packets leave in
-       the order of its loads.
+       the order of its loads. At most four packets are in progress on the
+       stream at once.
 
 Scan
 ----

@@ -98,8 +98,8 @@ The sum of two FP32 values x and y is decided in this order:
 #. Otherwise the exact sum is formed. An exact sum of zero gives +0.0. The
    sum is rounded to a 24-bit significand, to nearest with ties to even,
    with an unbounded exponent. A rounded magnitude of 2^128 or more gives an
-   infinity with the sum's sign. A rounded magnitude below 2^-126 gives a
-   zero with the sum's sign (flushed).
+   infinity with the sum's sign. A rounded magnitude below 2^-126 gives
+   +0.0 (flushed).
 
 Order of additions
 ~~~~~~~~~~~~~~~~~~
@@ -157,7 +157,8 @@ constraint set and port budget therefore serve all eight placements.
      - 1
      - in
      - Registered reset from the top. It passes one more register stage in
-       the tile.
+       the tile. Transfers may come from the first edge after the one that
+       samples ``rst_n`` high.
    * - ``scan_en``
      - 1
      - in
@@ -226,28 +227,31 @@ constraint set and port budget therefore serve all eight placements.
    * - ``res_valid``, ``res_data``, ``res_last``, ``res_error``
      - 1, 32, 1, 1
      - out
-     - The word, exactly four cycles after the request at the tile's ports,
-       with the last flag on word 255 and the load's error mark.
+     - The word, sampled at the fifth ``clk`` edge after the edge that
+       samples its request, with the last flag on word 255 and the load's
+       error mark.
    * - ``sts_computing``, ``sts_loading``, ``sts_result_held``
      - 1 each
      - out
      - A load is computing; a load is open; a result bank is full or being
-       pulled.
+       pulled. Each follows the tile's state one cycle late.
    * - ``sts_products``
      - 3
      - out
-     - Products retired in the cycle, 0 to W.
+     - Products retired in the cycle, 0 to W, shown one cycle late.
    * - ``sts_short``, ``sts_order``, ``sts_capacity``
      - 1 each
      - out
-     - One-cycle pulses when the fill unit applies that error rule.
+     - One-cycle pulses, one cycle after the fill unit applies that error
+       rule.
 
 Transfers on ``fib_`` arrive at most one a cycle. The distributor sends the
 beats of one operand at most one every two cycles, and a first beat only
 when the tile has a free fiber set. A pull is 256 requests, at most one a
 cycle, of words 16i + j holding C[i][j]. The collector starts a pull only
-while ``res_ready`` is high and no pull of that tile is running. Once it has
-received ``res_last``, ``res_ready`` shows whether the next bank is ready.
+while ``res_ready`` is high and no pull of that tile is running.
+``res_ready`` sampled with ``res_last`` already shows whether the next bank
+is ready.
 
 Memories
 ~~~~~~~~
@@ -378,7 +382,11 @@ declare it as a clock generated from ``clk`` at the port, divided by 2 in
 same 100 MHz waveform. Every path between the two clocks is therefore timed.
 A request from the AXI4-Lite interface to the register file and its
 acknowledgement are levels in a four-phase handshake, so each side acts on a
-level that the other holds for at least one cycle of the slower clock.
+level that the other holds for at least one cycle of the slower clock. The
+one exception is ``rst_n``: from the edge that samples it low until the
+register file leaves reset, no request is performed, and an acknowledgement
+that the interface has not taken by R0 is withdrawn, so the request is
+performed again after the reset.
 
 Both modes are timed at SS (0.63 V, 100 C) for setup and at SS and FF for
 hold, with 30 ps of setup and 10 ps of hold uncertainty and 5% on-chip
