@@ -98,6 +98,10 @@ export MAX_ROUTING_LAYER = M7
 # tree's estimate on M7 had them 24 ps after (final-engine-14's tree, global
 # routing alone: setup -25.8 ps, hold -123.7 ps; with it -6.2 and -94.6).
 export ENABLE_RESISTANCE_AWARE = 1
+export PRE_GLOBAL_ROUTE_TCL = $(SPGEMM_FLOW)/engine/pre_global_route.tcl
+# A few gcells over by one track are left to the detailed router, and the
+# overflow is read from the stage's log.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # placement
 # The top's cells fill 7% of the free area. At a target density of 0.60 the
