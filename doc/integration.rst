@@ -484,9 +484,12 @@ views are not released.
        sign-off has none. The extraction has one set of wire parasitics, so
        the three files of a level are identical.
    * - Constraints
-     - sdc/spgemm_engine_func.sdc, _shift.sdc, and the same two of
-       spgemm_tile
-     - Each level's constraints by mode, copied unchanged
+     - sdc/spgemm_engine_func_slow.sdc, _func_fast.sdc, _func_typical.sdc,
+       the same three for ``shift``, and the same six of spgemm_tile
+     - Each level's constraints by mode, read as sign-off reads them on the
+       level's final database with that corner's parasitics and written out
+       by ``write_sdc``, with the clock arrival of each budget's reference
+       register written into the port delays (flow/handoff/resolve_sdc.tcl)
    * - Integration constraints
      - sdc/spgemm_engine_integration_slow.sdc, _fast.sdc
      - ``func`` with propagated clocks and the neighbours' registers as
@@ -502,7 +505,27 @@ views are not released.
      - Size, SHA-256 and source of every view, with the run name and the
        commit
 
-``make -k check-handoff`` checks two views. ``check-liberty-arcs`` compares
+An integrator times a level on its netlist and SPEF with the hand-off
+constraints of the same mode and corner. The files in constraints/ are the
+flow's own and are not handed off. They take every port budget from
+sign-off's SDC helper, which counts it from the register nearest the mean
+clock arrival only in a session that has set the Tcl global
+``clock_tree_built`` before reading them. In any other session the helper
+counts the budget from the clock port without a message, and without the
+sign-off tool installed, reading stops at their ``source`` command. The
+hand-off constraints need neither. Each port delay counts from the clock
+edge at the level's clock port and already holds the reference register's
+arrival. The late arrival is added to a maximum input delay and subtracted
+from a maximum output delay, and the early arrival is used in the same way
+for minimum delays. The first lines of each file name the register and give
+both arrivals. On the tile's final database at SS in ``func``, for example,
+the register's clock arrives 287.5 ps late and 250.5 ps early, so the
+700 ps budget of ``fib_data`` becomes an input delay of 987.5 ps (maximum)
+and 250.5 ps (minimum), and the 750 ps budget of the outputs an output
+delay of 462.5 ps and -250.5 ps. A file holds the arrivals of its own
+corner and mode, so it must not be used at another corner.
+
+``make -k check-handoff`` checks three views. ``check-liberty-arcs`` compares
 every setup, hold and clock-to-output arc of the engine's Liberty at SS and
 FF with the same figure from flat timing of both levels' netlists with
 sign-off's parasitics, timed as ``write_timing_model`` times them (no
@@ -518,6 +541,25 @@ compared), as did ``check-liberty-arcs-fast``, and ``check-lef-pins`` held all 6
 signal pins (296 west, 135 east, 183 south) and the supply pins to the placed
 database. Both failing cases failed, as they must.
 
+``check-sdc`` reads each hand-off SDC in an OpenROAD session of its own,
+with no ``source`` command allowed and neither ``clock_tree_built`` nor the
+flow's environment set, on the same database and parasitics as the flow's
+reading. The arrival at every input, the required time at every output,
+the worst slack through each port, every port held by case analysis and
+the level's worst setup and hold slack must equal those of the flow's own
+constraints read as sign-off reads them, within 0.01 ps.
+``check-sdc-fails`` runs it on the four files of constraints/, which were
+copied unchanged by earlier hand-offs, at SS, and each must fail.
+So far it has been run on the tile's final database with sign-off's
+extraction, where all six files passed, with 1,419 figures each in
+``func`` and 1,407 in ``shift``. ``check-sdc-fails-spgemm_tile_func`` and
+``check-sdc-fails-spgemm_tile_shift`` failed, since reading stopped at the
+``source`` command and no port delay was read. The engine's files have
+been written and checked only on its database after the clock tree, with
+parasitics estimated from placement, where all six files passed and both
+engine cases of ``check-sdc-fails`` failed.
+They have not been checked on the engine's final database.
+
 The Liberty view has these limits:
 
 - ``write_timing_model`` gives only the late clock-to-output of each
@@ -532,7 +574,7 @@ The Liberty view has these limits:
   flat timing at SS on ``final-engine-12``; written flat on both levels'
   netlists, its arcs agree with flat timing.
 - The Liberty covers ``func`` only. ``shift`` is timed on the netlists
-  with the shift constraints.
+  with the ``shift`` hand-off constraints.
 
 The Liberty arcs pass no SRAM, because every port of both levels is
 registered, so they rest on no SRAM model. The TT Liberty views are written
