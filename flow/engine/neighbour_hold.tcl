@@ -56,39 +56,3 @@ foreach {port slow fast} $outputs {
 }
 utl::info FLW 971 [format "Held %d of %d outputs to the neighbours' hold at FF: %.1f ps from the clock pins (ratio %.3f)." \
   $held [expr {[llength $outputs] / 3}] $limit $ratio]
-
-# Setup of the engine's inputs from the neighbours' registers. The SDC counts
-# each input delay from the top's mean register clock (486.8 ps at SS in
-# flat-8), 108 ps before the neighbours' 595 ps, and flat timing against
-# the neighbours read -42.8 ps at SS on the fiber inputs' keep path. Each
-# maximum input delay is repeated against a virtual copy of its clock at the
-# neighbours' latency. The copy has that latency at FF too, where the
-# neighbours' registers sit near 379 ps, so FF setup of the inputs is read
-# about 216 ps pessimistic (flat-8 had 227.5 ps against the neighbours there).
-set written [file join $::env(RESULTS_DIR) eco_port_delays.sdc]
-write_sdc -no_timestamp $written
-set channel [open $written]
-set lines [split [read $channel] "\n"]
-close $channel
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set waveform [lmap edge [$clock waveform] {sta::time_sta_ui $edge}]
-  create_clock -name neighbour_$name -period [get_property $clock period] -waveform $waveform
-  set_clock_latency $neighbour_latency [get_clocks neighbour_$name]
-}
-foreach line $lines {
-  if {[regexp {^set_clock_uncertainty -setup (\S+) \{?([^\s\}]+)\}?$} $line -> value name]} {
-    set_clock_uncertainty -setup $value [get_clocks neighbour_$name]
-  }
-}
-set repeated 0
-foreach line $lines {
-  if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) \[get_ports \{(.*)\}\]$} $line -> value name options port]} continue
-  if {[string first "-max" $options] < 0} continue
-  set_input_delay $value -clock [get_clocks neighbour_$name] -max -add_delay [get_ports $port]
-  incr repeated
-}
-if {$repeated == 0} {
-  utl::error FLW 972 "No maximum input delay found in $written."
-}
-utl::info FLW 973 "Repeated $repeated maximum input delays against the neighbours' registers at $neighbour_latency ps."
