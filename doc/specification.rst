@@ -383,10 +383,10 @@ same 100 MHz waveform. Every path between the two clocks is therefore timed.
 A request from the AXI4-Lite interface to the register file and its
 acknowledgement are levels in a four-phase handshake, so each side acts on a
 level that the other holds for at least one cycle of the slower clock. The
-one exception is ``rst_n``: from the edge that samples it low until the
-register file leaves reset, no request is performed, and an acknowledgement
-that the interface has not taken by R0 is withdrawn, so the request is
-performed again after the reset.
+one exception is ``rst_n``. From the edge after R0 until the register file
+leaves reset, no request is performed and the interface takes no
+acknowledgement. An acknowledgement that the interface has not taken by R0
+is withdrawn, and the request is performed again after the reset.
 
 Both modes are timed at SS (0.63 V, 100 C) for setup and at SS and FF for
 hold, with 30 ps of setup and 10 ps of hold uncertainty and 5% on-chip

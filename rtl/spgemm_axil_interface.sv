@@ -79,12 +79,13 @@ module spgemm_axil_interface (
   end
 
   // A new request waits for the acknowledge to fall, so a completion left over from a transfer dropped by
-  // s_axil_aresetn is never taken for the new one.
+  // s_axil_aresetn is never taken for the new one. An acknowledge is taken only while the register file is ready,
+  // since one that arrives as rst_n falls is withdrawn and the request performed again after the reset.
   assign write_waiting = write_address_held & write_data_held & ~s_axil_bvalid;
   assign read_waiting  = read_address_held & ~s_axil_rvalid;
   assign start_write   = ~request & ~acknowledge & write_waiting;
   assign start_read    = ~request & ~acknowledge & read_waiting & ~write_waiting;
-  assign done          = request & acknowledge;
+  assign done          = request & acknowledge & register_ready;
 
   always_ff @(posedge s_axil_aclk) begin
     if (start_write | start_read) begin

@@ -183,7 +183,6 @@ module spgemm_engine (
     .clk                (clk),
     .rst_n              (register_reset_n),
     .reset_sample_n     (reset_sample_n),
-    .reset_pin_n        (rst_n),
     .request            (request),
     .request_write      (request_write),
     .request_address    (request_address),

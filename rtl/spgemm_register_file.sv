@@ -4,7 +4,6 @@ module spgemm_register_file #(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            reset_sample_n,
-  input  logic            reset_pin_n,
 
   // accesses from the register port
   input  logic            request,
@@ -99,10 +98,10 @@ module spgemm_register_file #(
   logic [31:0]      counter_increment [5];
   logic [31:0]      status;
 
-  // Four-phase handshake, clk side. No access is performed from the edge that samples rst_n low (the pin, then its
-  // sampled copy) until the register file is out of reset, so a request that is still open at R0 is performed
-  // after the reset, against the reset register file.
-  assign access       = request & ~acknowledge & register_ready & reset_pin_n;
+  // Four-phase handshake, clk side. From the edge after the one that samples rst_n low until the register file is
+  // out of reset, no access is performed and the port takes no acknowledgement (register_ready is low), so a request
+  // whose acknowledgement the port has not taken by R0 is performed again after the reset.
+  assign access       = request & ~acknowledge & register_ready;
   assign write_access = access & request_write;
 
   always_comb begin
@@ -169,10 +168,8 @@ module spgemm_register_file #(
     end
   end
 
-  // An acknowledge that the port has not taken by R0 is withdrawn there, and the request is performed again once
-  // the register file is out of reset.
   always_ff @(posedge clk) begin
-    if (!rst_n | !reset_sample_n | !reset_pin_n) begin
+    if (!rst_n | !reset_sample_n) begin
       acknowledge <= 1'b0;
     end else if (access) begin
       acknowledge <= 1'b1;
