@@ -550,8 +550,8 @@ the level's worst setup and hold slack must equal those of the flow's own
 constraints read as sign-off reads them, within 0.01 ps.
 ``check-sdc-fails`` runs it on the four files of constraints/, which were
 copied unchanged by earlier hand-offs, at SS, and each must fail.
-So far it has been run on the tile's final database with sign-off's
-extraction, where all six files passed, with 1,419 figures each in
+So far it has been run on the tile's final database (``final-tile-12``)
+with sign-off's extraction, where all six files passed, with 1,419 figures each in
 ``func`` and 1,407 in ``shift``. ``check-sdc-fails-spgemm_tile_func`` and
 ``check-sdc-fails-spgemm_tile_shift`` failed, since reading stopped at the
 ``source`` command and no port delay was read. The engine's files have

@@ -34,6 +34,15 @@ estimates. The design is not signed off: the engine's `signoff run` of
 the neighbours' setup on one input path, and one tile input misses its
 budget by 3.2 ps.
 
+These layouts predate the register port's handling of `rst_n` (c7f9234),
+which changes the engine's RTL, so a `signoff run` of HEAD on them fails
+its equivalence check until the engine is laid out again. The rebuild from
+an empty build folder on 733feb9's RTL gave `final-tile-12`, equal to
+`final-tile-11` (SIGNOFF PASS with the same figures, scan shift and
+floorplan check passing), and `final-engine-17`, which was routed to 0
+markers but left setup at -2,596 ps after its ECO (register port nets of
+134 to 163 fF) and was not signed off; runs/README.rst gives its record.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | input rate, workload | at least 950 beats per 1,000 cycles | 1,000 | `bench` |
@@ -68,6 +77,8 @@ budget by 3.2 ps.
 | scan shift, every chain | all pass | tile 4 of 4 on `final-tile-11` (`shift-11`, with both failing cases failing); engine 36 of 36 (65,939 scan flops) on `final-engine-16` | `shift-11`, project check on `final-engine-16` |
 | four-state simulation, final netlists | no control output unknown after reset | pass | project check on `final-engine-16` (`final-tile-11`) |
 | hand-off views | Liberty arcs and LEF pins as the layout | 30 views; the engine Liberty's arcs equal flat timing within 1.0 ps at SS and FF, 614 LEF pins at their places; both failing cases fail | `make handoff RUN_NAME=final-engine-13`, `make -k check-handoff` |
+| hand-off constraints | the same port figures in any timing session as the flow's reading | the tile's six files (two modes, three corners) equal the flow's reading within 0.01 ps on its final database (1,419 figures in `func`, 1,407 in `shift`); the engine's six on its database after the tree only; the four files that earlier hand-offs copied fail | `check-sdc` on `final-tile-12`; not yet run on a final engine |
+| register port across `rst_n` | a transaction not answered by R0 completed after the reset against the reset register file | 189 of 189 cases on HEAD's RTL, 165 of 189 before the mend | `make reset-sweep` |
 
 ## Status
 
@@ -84,15 +95,34 @@ and the scripts for flat timing, the clock report, the port budget
 records, the drop split by layer and the hand-off views with their checks.
 `make signoff` chains all of it.
 
-Closed since the last figures (`final-engine-16`, `flat-8`): the engine's
-setup and hold at sign-off (+31.1 ps and +2.3 ps; -32.6 ps on the keep
-check in `final-engine-15`), since the route stage's ECO now estimates each
-net that its repairs create from placement instead of timing it on wire
-load models; the clock's split inside a tile, revised in the specification
-from the signed-off tile (280 ps and 50 ps, the trunk 315 ps); flat setup
-and hold.
+Closed since `final-engine-16`:
 
-Open, each with its figure in signoff/pending:
+- a register access in flight at `rst_n`: a transaction whose response is
+  not presented by R0 is now performed after the reset against the reset
+  register file (`make reset-sweep` in `make ci`: 189 of 189 cases pass,
+  165 on the RTL before the mend). HEAD's register file (c7f9234) holds the
+  accesses off through its registered ready level and the AXI4-Lite
+  interface takes an acknowledgement only while the register file is ready;
+- hand-off constraints that mean the same in any timing session: each
+  level's constraints are written per mode and corner with the reference
+  register's clock arrival in every port delay, and `check-sdc` reads each
+  in a session without sign-off's helper and compares every port with the
+  flow's reading; the four files that earlier hand-offs copied unchanged
+  fail it;
+- thirteen corrections of the interface and the specification (one false
+  timing rule, two contradictions and ten figures or rules a testbench
+  needs), with the design's figures from RTL simulation.
+
+Open, each with its figure in signoff/pending where sign-off judges it:
+
+- the engine laid out and signed off on HEAD's RTL. `final-engine-17`
+  (733feb9, the `rst_n` pin in the register file's access term) missed
+  setup on that term's path in its ECO (-58.1 ps) and ended at -2,596 ps
+  with register port nets of 134 to 163 fF after the ECO, whose cause was
+  not read;
+- the hand-off constraints checked on the engine's final database:
+  `check-sdc` has passed on the tile's (`final-tile-12`) and on the
+  engine's database after its tree only;
 
 - the engine's slew (`final-engine-16`): 6 pins over 0.32 ns, worst
   0.536 ns, at the ends of six scan output nets that the router took 213 to
@@ -110,6 +140,17 @@ Open, each with its figure in signoff/pending:
 - the tile input budgets: `fib_k_dim` 3.2 ps late at SS (`flat-8`; 67.6 ps
   in `flat-6`), after three attempts;
 - release 1.0, which needs nothing open;
+- statements of the interface that RTL simulation showed to be inexact,
+  left as they stand: a cutting beat also leaves the input register later
+  than the latency paragraph's bound; the open-load bit of `STATUS` can
+  fall for three cycles inside a short load; with the result stream stalled
+  a tile holds two complete loads and computes neither, where the text says
+  one computing and one loaded; and the write-before-read rule is stated
+  twice;
+- the hand-off scripts load a level as the view and flat scripts do
+  (flow/handoff/sdc_load.tcl repeats lines of flow/handoff/views.tcl and
+  scripts/flat_load.tcl), and the reset sweep's bench repeats the clock
+  set-up of the other benches;
 - folding the repeated assertion guards of the tile's RTL into one module,
   which waits for the next tile build (`final-tile-11` was built on the RTL
   as it stood). The bench's AXI4-Lite write and read
@@ -128,14 +169,14 @@ package is installed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, cases up to date, bench, coverage and mutants of both levels through `signoff`, four-state simulation, tile through global placement with its gates and floorplan check, early sign-off of both levels |
+| `make ci` | the test command: model self-test, cases up to date, bench, coverage and mutants of both levels through `signoff`, four-state simulation, the register port swept across `rst_n` (`make reset-sweep`), tile through global placement with its gates and floorplan check, early sign-off of both levels |
 | `make place-tile`, `make place-engine` | the flow of each level through global placement |
 | `make eco-engine` | the route stage's ECO again, from the database the stage kept from before it; `make final-engine` goes on from its result |
 | `make eco-slew-engine SIGNOFF_ENGINE_OUT=dir` | the slew ECO stage on the routed engine: repeaters along the routed wire of each pin that the sign-off in `dir` reads over the slew limit; not part of `make final-engine`, since its detailed routing did not converge on `final-engine-16` |
 | `make final-tile`, `make final-engine` | each level to GDS; the engine builds the tile first, and takes views of the globally routed tile up to its tree and the final views from its global routing on, so `make -j2 final-engine` runs the engine's first stages beside the tile's detailed routing; the finish step runs only when the routed database is newer than the GDS; after the engine's finish, sign-off's slack and slew of the finished engine (`signoff run --only slack,electrical`, about 2 minutes) feed the in-place SLVT swap (`make eco-vt-engine`), and the finish runs again if a cell changed |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, then the project's own checks: floorplan and Vt targets, scan shift through every chain, four-state simulation of the netlists, flat timing in both modes at both corners (slack, slew and load over both levels, and the ports against the neighbours' registers), clock latency and skew per tile, and the tile port budget record; `SIGNOFF_ARGS` is passed to each `signoff run` (for instance `--record -j 14`) |
 | `make signoff-tile`, then `make signoff SIGNOFF_LEVELS=engine` | the same in two parts, so that the tile's sign-off runs beside the engine's route stage |
-| `make handoff RUN_NAME=run`, `make -k check-handoff` | the hand-off views of both levels into build/handoff with a manifest, and the checks of the engine's Liberty arcs against flat timing and of its LEF pins against the floorplan |
+| `make handoff RUN_NAME=run`, `make -k check-handoff check-sdc-fails` | the hand-off views of both levels into build/handoff with a manifest, and the checks of the engine's Liberty arcs against flat timing, of its LEF pins against the floorplan, and of each hand-off SDC, read in a session without sign-off's helper, against the flow's own constraints at every port; `check-sdc-fails` must fail on the constraints/ files as earlier hand-offs copied them |
 | `python3 model/generate_cases.py` | writes the bench's cases in tests/cases from the reference model |
 
 Build output goes to `build/`. `make signoff` takes several hours and runs
