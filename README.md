@@ -117,9 +117,10 @@ Open, each with its figure in signoff/pending where sign-off judges it:
 
 - the engine laid out and signed off on HEAD's RTL. `final-engine-17`
   (733feb9, the `rst_n` pin in the register file's access term) missed
-  setup on that term's path in its ECO (-58.1 ps) and ended at -2,596 ps
-  with register port nets of 134 to 163 fF after the ECO, whose cause was
-  not read;
+  setup on that term's path in its ECO (-58.1 ps) and ended at -2,596 ps,
+  since the router gave register port nets whose cells lie within 30 um of
+  each other, by the channel where the clock trunk rises, over 600 um of
+  wire (134 to 163 fF);
 - the hand-off constraints checked on the engine's final database:
   `check-sdc` has passed on the tile's (`final-tile-12`) and on the
   engine's database after its tree only;
