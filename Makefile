@@ -238,6 +238,14 @@ image-engine: place-engine
 	$(ENGINE) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=layout_image \
 	  IMAGE_ODB=$(abspath $(ENGINE_RESULTS)/3_place.odb) IMAGE_FILE=$(abspath $(ENGINE_WORK)/spgemm_engine_placed.png)
 
+# Routed signal nets of the finished engine that run far round their pins,
+# by the measure with which the route stage's ECO replaces a global route
+# (scripts/net_detours.py, flow/common/eco_guides.tcl); exits 1 if any.
+DETOUR_RATIO = $(shell sed -n 's/^export SPGEMM_ECO_DETOUR_RATIO = //p' flow/engine/config.mk)
+.PHONY: net-detours-engine
+net-detours-engine:
+	$(OPENROAD) -python -exit scripts/net_detours.py $(ENGINE_RESULTS)/6_final.odb --ratio $(DETOUR_RATIO)
+
 # pictures of the routed levels, as committed under runs/
 image-routed: final-engine
 	$(TILE) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=layout_image_routed IMAGE_ROUTING=1 IMAGE_WIDTH=700 \

@@ -41,6 +41,7 @@ check scan-shift-tile make scan-shift-tile
 check scan-shift-engine make scan-shift-engine
 check scan-shift-fails make scan-shift-fails
 check four-state-netlist make four-state-netlist
+check net-detours-engine make net-detours-engine
 check flat-timing make -k -j2 flat-timing
 check flat-clocks make -k -j2 flat-clocks
 check port-budget make -k -j2 port-budget

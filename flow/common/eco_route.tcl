@@ -14,7 +14,9 @@
 # or setup misses, the timing repair runs once more, with every cell that was
 # already placed locked, so that only the cells it adds or resizes move; then
 # the signal wires are destroyed and routed again along the guides of the
-# incremental global route. The database before the ECO stays beside the
+# incremental global route; with SPGEMM_ECO_DETOUR_RATIO set, a net whose
+# guides run far round is guided over its pins' box instead
+# (eco_guides.tcl). The database before the ECO stays beside the
 # result as 5_2_route_before_eco.odb.
 #
 # SPGEMM_ECO_HOLD_MARGIN (ps) turns the stage on.
@@ -67,6 +69,10 @@ proc eco_end_incremental {label} {
     lappend arguments -resistance_aware
   }
   global_route {*}$arguments
+  if {[info exists ::env(SPGEMM_ECO_DETOUR_RATIO)] && $::env(SPGEMM_ECO_DETOUR_RATIO) ne ""} {
+    source [file join [file dirname [info script]] eco_guides.tcl]
+    eco_mend_detours $label
+  }
 }
 
 proc eco_route {} {

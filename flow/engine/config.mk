@@ -48,6 +48,12 @@ export SPGEMM_ECO_HOLD_MARGIN = 15
 # routing stop the resizer (RSZ-0074): the routes loaded from the routed
 # database do not reach every pin.
 export SPGEMM_ECO_ESTIMATE = placement
+# A net whose ECO global route is longer than this many times the half
+# perimeter of its pins plus 20 um is guided over its pins' box instead
+# (flow/common/eco_guides.tcl): final-engine-17's ECO routed 21 nets of
+# 5 to 67 um round a tile column (8.2 to 26.1 times), while no other net's
+# guides passed 5.4 times.
+export SPGEMM_ECO_DETOUR_RATIO = 7
 # The routed clock wires run on lower layers than the balancing estimates, so
 # that some branches come out later than their goal: on final-engine-9's
 # extracted wires the fiber input registers stood 60 to 130 ps after the
