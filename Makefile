@@ -193,7 +193,8 @@ final-engine: route-engine
 	@if [ $(ENGINE_VT_STAMP) -nt $(ENGINE_RESULTS)/5_2_route_before_eco.odb ]; then echo "engine SLVT swap up to date"; else \
 	  signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_VT_SIGNOFF); \
 	  test -f $(ENGINE_VT_SIGNOFF)/timing/func/SS/max_slew.rpt && \
-	  $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && touch $(ENGINE_VT_STAMP) && \
+	  $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && \
+	  $(MAKE) --no-print-directory eco-hold-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && touch $(ENGINE_VT_STAMP) && \
 	  if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi; fi
 
 # The ECO of the route stage again, from the database that the stage kept
@@ -211,6 +212,15 @@ eco-engine:
 eco-vt-engine:
 	$(ENGINE) run RUN_SCRIPT=$(abspath flow/engine/eco_vt.tcl) RUN_LOG_NAME_STEM=5_2_route_vt \
 	  SPGEMM_ECO_SIGNOFF=$(abspath $(SIGNOFF_ENGINE_OUT)) SPGEMM_ECO_VT_MARGIN=5
+
+# The hold misses that the route stage's repair left, by delay cells on each
+# failing path's own branch (flow/engine/eco_hold.tcl), timed on the same
+# sign-off parasitics as the swap (the swap changes no wire); make
+# final-engine runs it after the swap.
+.PHONY: eco-hold-engine
+eco-hold-engine:
+	$(ENGINE) run RUN_SCRIPT=$(abspath flow/engine/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_hold \
+	  SPGEMM_ECO_SIGNOFF=$(abspath $(SIGNOFF_ENGINE_OUT))
 
 # The slew misses that the swap leaves, by repeaters along the routed wires
 # (flow/engine/eco_slew.tcl), from the same sign-off reports. make

@@ -71,17 +71,40 @@ proc eco_routing_layers {} {
   return $layers
 }
 
-# Returns the number of nets whose guides were replaced.
-proc eco_mend_detours {label} {
-  set ratio $::env(SPGEMM_ECO_DETOUR_RATIO)
+# Replaces a net's guides by guides over its pins' box, widened by 2 um, on
+# every routing layer, as the global router writes them: a guide from the pin
+# layer up, and on each routing layer a planar guide and one up to the next.
+proc eco_guide_over_pins {net} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set margin [ord::microns_to_dbu 2.0]
-  set allowance [ord::microns_to_dbu 20.0]
   set layers [eco_routing_layers]
   if {[llength $layers] < 2} {
     error "ECO: no layers below and between $::env(MIN_ROUTING_LAYER) and $::env(MAX_ROUTING_LAYER)."
   }
+  lassign [eco_pin_box $net] x0 y0 x1 y1
+  set x0 [expr {max([$die xMin], $x0 - $margin)}]
+  set y0 [expr {max([$die yMin], $y0 - $margin)}]
+  set x1 [expr {min([$die xMax], $x1 + $margin)}]
+  set y1 [expr {min([$die yMax], $y1 + $margin)}]
+  $net clearGuides
+  set count [llength $layers]
+  for {set i 0} {$i < $count} {incr i} {
+    set layer [lindex $layers $i]
+    if {$i > 0} {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    if {$i + 1 < $count} {
+      odb::dbGuide_create $net $layer [lindex $layers [expr {$i + 1}]] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+  }
+}
+
+# Returns the number of nets whose guides were replaced.
+proc eco_mend_detours {label} {
+  set ratio $::env(SPGEMM_ECO_DETOUR_RATIO)
+  set block [ord::get_db_block]
+  set allowance [ord::microns_to_dbu 20.0]
   set mended 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -92,23 +115,7 @@ proc eco_mend_detours {label} {
     lassign $box x0 y0 x1 y1
     set half_perimeter [expr {$x1 - $x0 + $y1 - $y0}]
     if {$length <= $ratio * ($half_perimeter + $allowance)} continue
-    set x0 [expr {max([$die xMin], $x0 - $margin)}]
-    set y0 [expr {max([$die yMin], $y0 - $margin)}]
-    set x1 [expr {min([$die xMax], $x1 + $margin)}]
-    set y1 [expr {min([$die yMax], $y1 + $margin)}]
-    $net clearGuides
-    # as the global router writes them: a guide from the pin layer up, and
-    # on each routing layer a planar guide and one up to the next layer
-    set count [llength $layers]
-    for {set i 0} {$i < $count} {incr i} {
-      set layer [lindex $layers $i]
-      if {$i > 0} {
-        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      }
-      if {$i + 1 < $count} {
-        odb::dbGuide_create $net $layer [lindex $layers [expr {$i + 1}]] [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      }
-    }
+    eco_guide_over_pins $net
     utl::info FLW 975 [format "ECO %s: %s's guides ran %.1f um for pins %.1f um apart; guided over its pins' box." \
       $label [$net getName] [eco_microns $length] [eco_microns $half_perimeter]]
     incr mended

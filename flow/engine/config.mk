@@ -76,6 +76,14 @@ export SPGEMM_TILE_BUDGET_MARGIN = 10 5
 export SPGEMM_TILE_INPUT_SLEW = 320
 SPGEMM_TILE_LATENCY_FAST = $(shell cat $(SPGEMM_TILE_VIEWS)/spgemm_tile_clock_latency_fast.txt 2>/dev/null)
 export SPGEMM_TILE_LATENCY_FAST
+# Hold misses that the route stage's repair leaves where an endpoint's paths
+# meet (RSZ-0064) take delay cells on their own branch, on the routed and
+# SLVT-swapped engine (flow/engine/eco_hold.tcl): up to this many cells, to
+# this margin (ps) for hold and for the setup that they leave, the longest
+# of these cells that keeps it.
+export SPGEMM_ECO_HOLD_FIX_MARGIN = 5
+export SPGEMM_ECO_HOLD_CELLS = 60
+export SPGEMM_ECO_HOLD_CELLS_TRIED = HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
 # The ECO also holds the outputs at the neighbours' registers, 595 ps after
 # the clock pin at SS, scaled to FF (flow/engine/neighbour_hold.tcl).
 export SPGEMM_ECO_PORT_HOLD = $(SPGEMM_FLOW)/engine/neighbour_hold.tcl
