@@ -179,13 +179,18 @@ route-engine: grt-engine
 	$(ENGINE) route
 
 # After the finish, sign-off's timing of the finished engine gives the last
-# setup and slew misses, which the SLVT swap (eco-vt-engine) takes in place;
-# if it changed a cell, the finish runs again. The stamp marks a route stage
-# whose swap has run. That signoff run exits 1 when a check fails, which is
+# setup and slew misses, which the SLVT swap (eco-vt-engine) takes in place,
+# and the hold misses, which the hold stage (eco-hold-engine) takes with
+# delay cells; if a cell changed, the finish runs again, and where the hold
+# stage changed the engine, sign-off's timing and the swap run once more on
+# the routed result. The stamp marks a route stage whose swap has run. That signoff run exits 1 when a check fails, which is
 # what the swap is for, so its reports decide: the run empties its folder
 # first, and a run that wrote no slew report stops here.
 ENGINE_VT_STAMP = $(ENGINE_RESULTS)/5_2_route_vt.stamp
 ENGINE_VT_SIGNOFF = $(ENGINE_WORK)/vt-signoff/spgemm_engine
+# After the hold stage has routed its cells, sign-off's timing of the
+# finished engine again, and the swap again on it.
+ENGINE_HOLD_SIGNOFF = $(ENGINE_WORK)/vt-signoff-hold/spgemm_engine
 
 final-engine: route-engine
 	@if [ $(ENGINE_RESULTS)/6_final.gds -nt $(ENGINE_RESULTS)/5_route.odb ]; then echo "engine GDS up to date"; \
@@ -194,8 +199,14 @@ final-engine: route-engine
 	  signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_VT_SIGNOFF); \
 	  test -f $(ENGINE_VT_SIGNOFF)/timing/func/SS/max_slew.rpt && \
 	  $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && \
-	  $(MAKE) --no-print-directory eco-hold-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && touch $(ENGINE_VT_STAMP) && \
-	  if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi; fi
+	  $(MAKE) --no-print-directory eco-hold-engine SIGNOFF_ENGINE_OUT=$(ENGINE_VT_SIGNOFF) && \
+	  if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi && \
+	  if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/5_2_route_before_hold.odb ]; then \
+	    signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_HOLD_SIGNOFF); \
+	    test -f $(ENGINE_HOLD_SIGNOFF)/timing/func/SS/max_slew.rpt && \
+	    $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_HOLD_SIGNOFF) && \
+	    if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi; \
+	  fi && touch $(ENGINE_VT_STAMP); fi
 
 # The ECO of the route stage again, from the database that the stage kept
 # from before it (flow/common/eco_route.tcl); make route-engine then goes on
@@ -211,7 +222,7 @@ eco-engine:
 .PHONY: eco-vt-engine
 eco-vt-engine:
 	$(ENGINE) run RUN_SCRIPT=$(abspath flow/engine/eco_vt.tcl) RUN_LOG_NAME_STEM=5_2_route_vt \
-	  SPGEMM_ECO_SIGNOFF=$(abspath $(SIGNOFF_ENGINE_OUT)) SPGEMM_ECO_VT_MARGIN=5
+	  SPGEMM_ECO_SIGNOFF=$(abspath $(SIGNOFF_ENGINE_OUT)) SPGEMM_ECO_VT_MARGIN=5 SPGEMM_ECO_VT_ROUNDS=10
 
 # The hold misses that the route stage's repair left, by delay cells on each
 # failing path's own branch (flow/engine/eco_hold.tcl), timed on the same

@@ -35,9 +35,11 @@ proc vt_swap {inst} {
 vt_report "before"
 set swapped 0
 
-# cells of the data path of every endpoint under the margin
-set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(SPGEMM_ECO_VT_MARGIN) \
-  -group_path_count 1000 -endpoint_path_count 1]
+# cells of the data path of every endpoint under the margin, the worst path
+# of each; then the paths again, since the next worst path of an endpoint
+# may now be under the margin (final-engine-18's keep check took four
+# rounds, one run of this stage each, on the same parasitics), until a
+# round swaps nothing or SPGEMM_ECO_VT_ROUNDS rounds have run
 proc vt_sequential {pin} {
   if {[get_cells -quiet -of_objects $pin] eq ""} {
     return 1
@@ -46,19 +48,27 @@ proc vt_sequential {pin} {
   return [regexp {^(SDF|DFF|ICG|fakeram|spgemm_tile)} $cell]
 }
 
-foreach path_end $paths {
-  # the data path starts after the launching register or port
-  set pins [[$path_end path] pins]
-  set start 0
-  for {set i 0} {$i < [llength $pins]} {incr i} {
-    if {[vt_sequential [lindex $pins $i]]} {
-      set start [expr {$i + 1}]
+set rounds [expr {[info exists ::env(SPGEMM_ECO_VT_ROUNDS)] ? $::env(SPGEMM_ECO_VT_ROUNDS) : 1}]
+for {set round 0} {$round < $rounds} {incr round} {
+  set before $swapped
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(SPGEMM_ECO_VT_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1]
+  foreach path_end $paths {
+    # the data path starts after the launching register or port
+    set pins [[$path_end path] pins]
+    set start 0
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+      if {[vt_sequential [lindex $pins $i]]} {
+        set start [expr {$i + 1}]
+      }
+    }
+    foreach pin [lrange $pins $start end] {
+      if {[get_property $pin direction] ne "output"} continue
+      incr swapped [vt_swap [get_cells -of_objects $pin]]
     }
   }
-  foreach pin [lrange $pins $start end] {
-    if {[get_property $pin direction] ne "output"} continue
-    incr swapped [vt_swap [get_cells -of_objects $pin]]
-  }
+  if {$swapped == $before} break
+  vt_report "after round [expr {$round + 1}]"
 }
 
 # the driver of each pin over the slew limit in sign-off's report
