@@ -36,12 +36,17 @@ budget by 3.2 ps.
 
 These layouts predate the register port's handling of `rst_n` (c7f9234),
 which changes the engine's RTL, so a `signoff run` of HEAD on them fails
-its equivalence check until the engine is laid out again. The rebuild from
-an empty build folder on 733feb9's RTL gave `final-tile-12`, equal to
-`final-tile-11` (SIGNOFF PASS with the same figures, scan shift and
-floorplan check passing), and `final-engine-17`, which was routed to 0
-markers but left setup at -2,596 ps after its ECO (register port nets of
-134 to 163 fF) and was not signed off; runs/README.rst gives its record.
+its equivalence check. The tile's RTL is unchanged since, and `final-tile-12`
+(733feb9, from an empty build folder) equals `final-tile-11` (SIGNOFF PASS
+with the same figures). The engine on c7f9234's RTL is `final-engine-18`
+(flow of 7472004 to 9a1fa3b): routed with no overflow and 0 router markers
+after the route stage's ECO, it read setup -6.7 ps and hold -63.6 ps at
+sign-off on the fiber keep check; the new hold stage and further SLVT swaps
+brought sign-off's timing to setup -4.3 ps and hold +9.1 ps before the last
+swaps (+2.1 ps of setup by the swap's own timing after them), and its
+routing left 563 router markers on the collector's clock root nets. Its
+whole sign-off had not ended at the commit of this README, so it is not
+signed off; runs/README.rst gives its record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -109,18 +114,32 @@ Closed since `final-engine-16`:
   in a session without sign-off's helper and compares every port with the
   flow's reading; the four files that earlier hand-offs copied unchanged
   fail it;
+- flow stages for the last misses of the routed engine: a hold stage
+  (`make eco-hold-engine`: delay cells off a failing setup path, then
+  before the own load pins of each hold path, where setup keeps 5 ps), the
+  SLVT swap in rounds, and, in the route stage's ECO, guides over the pins'
+  box for a net whose incremental global route runs over 7 times its pins'
+  half perimeter plus 20 um (`make net-detours-engine` lists routed nets
+  over that measure, and fails on `final-engine-17`'s 21 nets);
 - thirteen corrections of the interface and the specification (one false
   timing rule, two contradictions and ten figures or rules a testbench
   needs), with the design's figures from RTL simulation.
 
 Open, each with its figure in signoff/pending where sign-off judges it:
 
-- the engine laid out and signed off on HEAD's RTL. `final-engine-17`
-  (733feb9, the `rst_n` pin in the register file's access term) missed
-  setup on that term's path in its ECO (-58.1 ps) and ended at -2,596 ps,
-  since the router gave register port nets whose cells lie within 30 um of
-  each other, by the channel where the clock trunk rises, over 600 um of
-  wire (134 to 163 fF);
+- the engine laid out and signed off on HEAD's RTL. `final-engine-18`
+  (c7f9234) is routed and finished; its sign-off was running at this
+  commit. Before that: the route stage's repair left the fiber keep check
+  at -63.6 ps of hold (sign-off), since its delay cells went on gates that
+  the 32 keep inputs share; the hold stage (`make eco-hold-engine`) took
+  sign-off's hold to +9.1 ps and setup to -4.3 ps, and four SLVT swaps to
+  +2.1 ps of setup by the swap's own timing; the router left 563 spacing
+  markers on M1 and M2 by the collector's clock root nets after the hold
+  stage's routing, where the stage touched nothing. `final-engine-17`'s
+  -2,596 ps came from 21 nets that its ECO's global route sent round a
+  tile column; the ECO now guides such nets over their pins' box, and
+  `make net-detours-engine` fails on that database. The box guides have
+  not been seen routed: `final-engine-18`'s ECO had no such net;
 - the hand-off constraints checked on the engine's final database:
   `check-sdc` has passed on the tile's (`final-tile-12`) and on the
   engine's database after its tree only;
@@ -174,8 +193,9 @@ package is installed.
 | `make place-tile`, `make place-engine` | the flow of each level through global placement |
 | `make eco-engine` | the route stage's ECO again, from the database the stage kept from before it; `make final-engine` goes on from its result |
 | `make eco-slew-engine SIGNOFF_ENGINE_OUT=dir` | the slew ECO stage on the routed engine: repeaters along the routed wire of each pin that the sign-off in `dir` reads over the slew limit; not part of `make final-engine`, since its detailed routing did not converge on `final-engine-16` |
-| `make final-tile`, `make final-engine` | each level to GDS; the engine builds the tile first, and takes views of the globally routed tile up to its tree and the final views from its global routing on, so `make -j2 final-engine` runs the engine's first stages beside the tile's detailed routing; the finish step runs only when the routed database is newer than the GDS; after the engine's finish, sign-off's slack and slew of the finished engine (`signoff run --only slack,electrical`, about 2 minutes) feed the in-place SLVT swap (`make eco-vt-engine`), and the finish runs again if a cell changed |
-| `make signoff` | both levels to GDS, the whole `signoff run` of each, then the project's own checks: floorplan and Vt targets, scan shift through every chain, four-state simulation of the netlists, flat timing in both modes at both corners (slack, slew and load over both levels, and the ports against the neighbours' registers), clock latency and skew per tile, and the tile port budget record; `SIGNOFF_ARGS` is passed to each `signoff run` (for instance `--record -j 14`) |
+| `make final-tile`, `make final-engine` | each level to GDS; the engine builds the tile first, and takes views of the globally routed tile up to its tree and the final views from its global routing on, so `make -j2 final-engine` runs the engine's first stages beside the tile's detailed routing; the finish step runs only when the routed database is newer than the GDS; after the engine's finish, sign-off's slack and slew of the finished engine (`signoff run --only slack,electrical`, about 2 minutes) feed the in-place SLVT swap (`make eco-vt-engine`) and then the hold stage (`make eco-hold-engine`: delay cells off a failing setup path, and before the own load pins of each hold path, with the split nets routed again), and the finish runs again if a cell changed |
+| `make net-detours-engine` | lists the finished engine's routed signal nets that run over 7 times their pins' half perimeter plus 20 um, the measure by which the route stage's ECO replaces a global route's guides; fails if any |
+| `make signoff` | both levels to GDS, the whole `signoff run` of each, then the project's own checks: floorplan and Vt targets, scan shift through every chain, four-state simulation of the netlists, the routed nets' detours, flat timing in both modes at both corners (slack, slew and load over both levels, and the ports against the neighbours' registers), clock latency and skew per tile, and the tile port budget record; `SIGNOFF_ARGS` is passed to each `signoff run` (for instance `--record -j 14`) |
 | `make signoff-tile`, then `make signoff SIGNOFF_LEVELS=engine` | the same in two parts, so that the tile's sign-off runs beside the engine's route stage |
 | `make handoff RUN_NAME=run`, `make -k check-handoff check-sdc-fails` | the hand-off views of both levels into build/handoff with a manifest, and the checks of the engine's Liberty arcs against flat timing, of its LEF pins against the floorplan, and of each hand-off SDC, read in a session without sign-off's helper, against the flow's own constraints at every port; `check-sdc-fails` must fail on the constraints/ files as earlier hand-offs copied them |
 | `python3 model/generate_cases.py` | writes the bench's cases in tests/cases from the reference model |
