@@ -21,7 +21,8 @@ build folder in a clean checkout of 2439b33, and its whole `signoff run
 `final-engine-16` (views of `final-tile-11`; the route stage's ECO of
 506fbc6 run again on `final-engine-15`'s database from before it, then the
 SLVT swap of the same commit's `make final-engine`) and its whole `signoff run
---record` (runs/signoff.csv); the engine's floorplan check, scan shift and
+--record`, whose engine rows in runs/signoff.csv `final-engine-18`'s
+record (below) has since replaced; the engine's floorplan check, scan shift and
 the four-state run of the final netlists come from the project's checks
 run on the same layouts, and flat timing, the clock report over both
 levels and the port budget record from `flat-8` (a454b44) on
@@ -35,18 +36,18 @@ the neighbours' setup on one input path, and one tile input misses its
 budget by 3.2 ps.
 
 These layouts predate the register port's handling of `rst_n` (c7f9234),
-which changes the engine's RTL, so a `signoff run` of HEAD on them fails
-its equivalence check. The tile's RTL is unchanged since, and `final-tile-12`
-(733feb9, from an empty build folder) equals `final-tile-11` (SIGNOFF PASS
-with the same figures). The engine on c7f9234's RTL is `final-engine-18`
-(flow of 7472004 to 9a1fa3b): routed with no overflow and 0 router markers
-after the route stage's ECO, it read setup -6.7 ps and hold -63.6 ps at
-sign-off on the fiber keep check; the new hold stage and further SLVT swaps
-brought sign-off's timing to setup -4.3 ps and hold +9.1 ps before the last
-swaps (+2.1 ps of setup by the swap's own timing after them), and its
-routing left 563 router markers on the collector's clock root nets. Its
-whole sign-off had not ended at the commit of this README, so it is not
-signed off; runs/README.rst gives its record.
+which changes the engine's RTL. The tile's RTL is unchanged since, and
+`final-tile-12` (733feb9, from an empty build folder) equals
+`final-tile-11` (SIGNOFF PASS with the same figures). The engine on
+c7f9234's RTL is `final-engine-18` (flow of 7472004 to 9a1fa3b), and
+runs/signoff.csv now holds the engine figures of its whole `signoff run
+--record` (of f278e1d): SIGNOFF FAIL, with setup +3.1 ps, hold +9.1 ps,
+routing, DRC, LVS and drop (2.242%) passing, `electrical` open (6 pins) and
+two checks failing: `clocks` (the fiber input registers' skew to the other
+port registers, 58.0 ps at TT and 67.0 ps at FF against 50) and `levels`
+(the tile's sign-off record was made before the engine's RTL changed, and
+was not made again). The table's engine rows give `final-engine-16`'s
+figures unless they name `final-engine-18`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -65,9 +66,9 @@ signed off; runs/README.rst gives its record.
 | SLVT share, tile | at most 28% of cells | 6.8% of 44,877 cells, every flop on its chain | `final-tile-11` floorplan check |
 | engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-16` sign-off |
 | engine routing | no overflow, no DRC | 0 overflow, 0 router markers; routing, DRC and LVS pass | `final-engine-16` sign-off |
-| engine setup and hold, both modes | no violation | setup +31.1 ps, hold +2.3 ps (-32.6 ps on the keep check in `final-engine-15`, whose ECO timed its new nets on wire load models) | `final-engine-16` sign-off |
+| engine setup and hold, both modes | no violation | `final-engine-18`: setup +3.1 ps, hold +9.1 ps, after the hold stage and SLVT swaps (-6.7 ps and -63.6 ps before them); `final-engine-16`: setup +31.1 ps, hold +2.3 ps (-32.6 ps on the keep check in `final-engine-15`, whose ECO timed its new nets on wire load models) | `final-engine-16` sign-off |
 | engine slew and load limits | no violation | 6 pins over 0.32 ns at every corner, worst 0.536 ns at SS, the ends of six scan output nets that the router took 213 to 281 um round a lower tile on M2 and M3 (9 pins, 0.613 ns, in `final-engine-15`), open | `final-engine-16` sign-off |
-| engine clock, port register skew | at most 50 ps, slew 60 ps | port skew 46.4 ps at SS, slew 33.9 ps at most | `final-engine-16` sign-off |
+| engine clock, port register skew | at most 50 ps, slew 60 ps | `final-engine-18`: port skew 58.0 ps at TT and 67.0 ps at FF (fiber input registers late), fails; `final-engine-16`: 46.4 ps at SS, slew 33.9 ps at most | `final-engine-18` and `final-engine-16` sign-offs |
 | engine RTL against the final netlist | equal | pass | `final-engine-16` sign-off |
 | engine static IR drop | at most 2.25% | 2.212% VDD, 2.242% VSS at 605.2 mW | `final-engine-16` sign-off |
 | drop over both levels | at most 3% a rail | 0.561% + 2.212% = 2.773% VDD, 0.514% + 2.242% = 2.756% VSS | `final-tile-11`, `final-engine-16` sign-offs |
@@ -127,19 +128,15 @@ Closed since `final-engine-16`:
 
 Open, each with its figure in signoff/pending where sign-off judges it:
 
-- the engine laid out and signed off on HEAD's RTL. `final-engine-18`
-  (c7f9234) is routed and finished; its sign-off was running at this
-  commit. Before that: the route stage's repair left the fiber keep check
-  at -63.6 ps of hold (sign-off), since its delay cells went on gates that
-  the 32 keep inputs share; the hold stage (`make eco-hold-engine`) took
-  sign-off's hold to +9.1 ps and setup to -4.3 ps, and four SLVT swaps to
-  +2.1 ps of setup by the swap's own timing; the router left 563 spacing
-  markers on M1 and M2 by the collector's clock root nets after the hold
-  stage's routing, where the stage touched nothing. `final-engine-17`'s
-  -2,596 ps came from 21 nets that its ECO's global route sent round a
-  tile column; the ECO now guides such nets over their pins' box, and
-  `make net-detours-engine` fails on that database. The box guides have
-  not been seen routed: `final-engine-18`'s ECO had no such net;
+- the engine signed off on HEAD's RTL. `final-engine-18` (c7f9234) gives
+  SIGNOFF FAIL: the fiber input registers' clock stands 58.0 ps (TT) and
+  67.0 ps (FF) after the mean of the port registers (limit 50 ps; SS
+  passes), and `levels` needs the tile's `signoff run` again on HEAD (its
+  layout and RTL are unchanged). Setup and hold pass after the new hold
+  stage and SLVT swaps, which mended the fiber keep check (-6.7 ps and
+  -63.6 ps at sign-off before them). The box guides of the route stage's
+  ECO have not been seen routed: `final-engine-18`'s ECO had no net to
+  guide that way;
 - the hand-off constraints checked on the engine's final database:
   `check-sdc` has passed on the tile's (`final-tile-12`) and on the
   engine's database after its tree only;
