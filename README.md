@@ -83,7 +83,7 @@ figures unless they name `final-engine-18`.
 | scan shift, every chain | all pass | tile 4 of 4 on `final-tile-11` (`shift-11`, with both failing cases failing); engine 36 of 36 (65,939 scan flops) on `final-engine-16` | `shift-11`, project check on `final-engine-16` |
 | four-state simulation, final netlists | no control output unknown after reset | pass | project check on `final-engine-16` (`final-tile-11`) |
 | hand-off views | Liberty arcs and LEF pins as the layout | 30 views; the engine Liberty's arcs equal flat timing within 1.0 ps at SS and FF, 614 LEF pins at their places; both failing cases fail | `make handoff RUN_NAME=final-engine-13`, `make -k check-handoff` |
-| hand-off constraints | the same port figures in any timing session as the flow's reading | the tile's six files (two modes, three corners) equal the flow's reading within 0.01 ps on its final database (1,419 figures in `func`, 1,407 in `shift`); the engine's six on its database after the tree only; the four files that earlier hand-offs copied fail | `check-sdc` on `final-tile-12`; not yet run on a final engine |
+| hand-off constraints | the same port figures in any timing session as the flow's reading | the tile's six files (two modes, three corners) equal the flow's reading within 0.01 ps on its final database (1,419 figures in `func`, 1,407 in `shift`), and the engine's six on `final-engine-18`'s (2,297 in `func`, 2,051 in `shift`); the four files that earlier hand-offs copied fail | `check-sdc` on `final-tile-12` and `final-engine-18` |
 | register port across `rst_n` | a transaction not answered by R0 completed after the reset against the reset register file | 189 of 189 cases on HEAD's RTL, 165 of 189 before the mend | `make reset-sweep` |
 
 ## Status
@@ -137,9 +137,11 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   -63.6 ps at sign-off before them). The box guides of the route stage's
   ECO have not been seen routed: `final-engine-18`'s ECO had no net to
   guide that way;
-- the hand-off constraints checked on the engine's final database:
-  `check-sdc` has passed on the tile's (`final-tile-12`) and on the
-  engine's database after its tree only;
+- flat timing on `final-engine-18` and `final-tile-12` (`make signoff`'s
+  project checks, after the engine's sign-off): setup -11.4 ps at SS on one
+  endpoint, slew over the limit on 40 pins, setup against the neighbours'
+  registers -77.7 ps; the clock report over both levels passes (latency
+  535.1 ps, skew 74.3 ps at SS). The table's flat rows stay `flat-8`'s;
 
 - the engine's slew (`final-engine-16`): 6 pins over 0.32 ns, worst
   0.536 ns, at the ends of six scan output nets that the router took 213 to
