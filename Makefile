@@ -287,7 +287,7 @@ clean:
 	rm -rf build/tile build/engine build/scan build/flat
 
 # checks of every landing; the summary line counts them
-.PHONY: ci check-cases four-state reset-sweep check-flow-tile early-tile early-engine
+.PHONY: ci check-cases four-state reset-sweep status-sweep check-flow-tile early-tile early-engine
 
 ci:
 	bash scripts/run_ci.sh
@@ -302,6 +302,9 @@ four-state:
 
 reset-sweep:
 	$(if $(RTL_DIR),RTL_FILES="$(wildcard $(abspath $(RTL_DIR))/*.sv)") bash tb/reset_sweep.sh
+
+status-sweep:
+	$(if $(RTL_DIR),RTL_FILES="$(wildcard $(abspath $(RTL_DIR))/*.sv)") bash tb/status_sweep.sh
 
 # placement, macros and supplies of the placed tile
 check-flow-tile: place-tile

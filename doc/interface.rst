@@ -197,8 +197,8 @@ one. Consequently:
 * the first beat of a load to a tile that has no free fiber set waits, with
   ``tready`` low, until the tile frees one.
 
-A tile holds at most two loads, one computing and one loaded or loading. It
-frees a fiber set when it has computed every result of the load in it.
+A tile holds at most two loads in its fiber sets and computes one of them at
+a time, while a result bank is free. It frees a fiber set when it has computed every result of the load in it.
 With the result stream stalled, a tile takes four loads, two computed into
 its result banks and two in its fiber sets, and the first beat of a fifth
 waits. A producer avoids the wait in the last case by opening load n + 2 of
@@ -207,7 +207,8 @@ after reading the tile's free-set bit in ``STATUS``.
 
 A beat's first 128-bit word is written into the tile's fiber memory at the
 4th ``clk`` edge after its handshake, and its second word at the 5th, or at
-the 5th and 6th after a cadence wait, at every tile. Only the first beat of a
+the 5th and 6th after a cadence wait or for a beat that cuts an open load, at
+every tile. Only the first beat of a
 load that waits for a free fiber set is later. The RTL asserts this bound at
 each pipeline stage.
 
@@ -301,8 +302,7 @@ The port serves one write and one read at a time. The write address and
 data may arrive in either order or together. The registers lie in the
 ``clk`` domain, and each access is handed to them and answered within four
 ``s_axil_aclk`` cycles of its last address or data handshake, outside a
-reset. When a complete write and a read are waiting at the same time, the
-write is performed first. A read may pass a write whose address or data has
+reset. A read may pass a write whose address or data has
 not arrived yet. Address bits 1 and 0 are ignored. A write combines the old
 value and the write data byte by byte under ``wstrb``. A write with
 ``wstrb`` all low to a writable register changes nothing and is answered

@@ -230,11 +230,22 @@ constraint set and port budget therefore serve all eight placements.
      - The word, sampled at the fifth ``clk`` edge after the edge that
        samples its request, with the last flag on word 255 and the load's
        error mark.
-   * - ``sts_computing``, ``sts_loading``, ``sts_result_held``
-     - 1 each
+   * - ``sts_computing``
+     - 1
      - out
-     - A load is computing; a load is open; a result bank is full or being
-       pulled. Each follows the tile's state one cycle late.
+     - A load is computing, shown one cycle late.
+   * - ``sts_loading``
+     - 1
+     - out
+     - A load is open. High from the third edge after the edge that samples
+       a load's first transfer to the third after the edge that samples its
+       last transfer or close.
+   * - ``sts_result_held``
+     - 1
+     - out
+     - A result bank is full or being pulled. High from the edge that first
+       samples ``res_ready`` high through the edge that samples ``res_last``,
+       unless another bank is full.
    * - ``sts_products``
      - 3
      - out

@@ -90,6 +90,7 @@ module spgemm_register_file #(
   logic [7:0]       capacity_seen;
   logic [5:0]       products_sum;
   logic [5:0]       products_total;
+  logic [7:0]       open_held [3];
 
   logic [5:0]       error_flags;
   logic [7:0]       result_error;
@@ -119,7 +120,12 @@ module spgemm_register_file #(
   assign cols_in_range  = (cols_merged >= 32'd1) & (cols_merged <= 32'd16);
   assign k_dim_in_range = (k_dim_merged >= 32'd1) & (k_dim_merged <= 32'h0001_0000);
 
-  assign status = {result_held | packet_active, open_load | loading, free_set, computing};
+  // A tile's loading flag reaches the band about five cycles after the distributor's open flag rises, so the open flag
+  // is held three cycles longer: a load whose last beat leaves within three cycles of its first then shows no gap.
+  // The open-load bit still falls with the loading flag. The collector's packet flag rises with the tile's result-held
+  // flag and falls after it, so bits 31 to 24 need no such hold.
+  assign status = {result_held | packet_active, open_load | open_held[0] | open_held[1] | open_held[2] | loading,
+                   free_set, computing};
 
   always_comb begin
     mapped     = 1'b1;
@@ -236,6 +242,18 @@ module spgemm_register_file #(
       order_seen     <= sts_order;
       capacity_seen  <= sts_capacity;
       products_total <= products_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_held[0] <= '0;
+      open_held[1] <= '0;
+      open_held[2] <= '0;
+    end else begin
+      open_held[0] <= open_load;
+      open_held[1] <= open_held[0];
+      open_held[2] <= open_held[1];
     end
   end
 

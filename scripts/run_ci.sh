@@ -19,6 +19,7 @@ function_checks() {
   check cases make check-cases
   check four-state make four-state
   check reset-sweep make reset-sweep
+  check status-sweep make status-sweep
   check signoff-engine signoff run signoff/spgemm_engine.toml --only lock,design,bench,coverage,mutants -j 5 \
     --out build/signoff/ci-engine
 }

@@ -85,6 +85,7 @@ figures unless they name `final-engine-18`.
 | hand-off views | Liberty arcs and LEF pins as the layout | 30 views; the engine Liberty's arcs equal flat timing within 1.0 ps at SS and FF, 614 LEF pins at their places; both failing cases fail | `make handoff RUN_NAME=final-engine-13`, `make -k check-handoff` |
 | hand-off constraints | the same port figures in any timing session as the flow's reading | the tile's six files (two modes, three corners) equal the flow's reading within 0.01 ps on its final database (1,419 figures in `func`, 1,407 in `shift`), and the engine's six on `final-engine-18`'s (2,297 in `func`, 2,051 in `shift`); the four files that earlier hand-offs copied fail | `check-sdc` on `final-tile-12` and `final-engine-18` |
 | register port across `rst_n` | a transaction not answered by R0 completed after the reset against the reset register file | 189 of 189 cases on HEAD's RTL, 165 of 189 before the mend | `make reset-sweep` |
+| `STATUS` over a short load | each tile's open-load bit rises once and falls once, five cycles after the last beat leaves | 8 of 8 sweeps on HEAD's RTL, 2 of 8 before the mend | `make status-sweep` |
 
 ## Status
 
@@ -122,6 +123,15 @@ Closed since `final-engine-16`:
   box for a net whose incremental global route runs over 7 times its pins'
   half perimeter plus 20 um (`make net-detours-engine` lists routed nets
   over that measure, and fails on `final-engine-17`'s 21 nets);
+- the open-load bit of `STATUS` holds the distributor's open flag three
+  cycles longer, so that it no longer falls for three cycles inside a load
+  whose last beat leaves within three cycles of its first (`make
+  status-sweep` in `make ci`: 8 of 8 sweeps pass, 6 fail on the RTL before
+  the mend). The engine has not been laid out on this RTL yet;
+- four corrections of the interface and the specification: a tile's loads
+  against its result banks, the fiber memory timing of a cutting beat, the
+  tile's `sts_loading` and `sts_result_held` timing at its ports, and the
+  write-before-read rule stated once;
 - thirteen corrections of the interface and the specification (one false
   timing rule, two contradictions and ten figures or rules a testbench
   needs), with the design's figures from RTL simulation.
@@ -159,13 +169,12 @@ Open, each with its figure in signoff/pending where sign-off judges it:
 - the tile input budgets: `fib_k_dim` 3.2 ps late at SS (`flat-8`; 67.6 ps
   in `flat-6`), after three attempts;
 - release 1.0, which needs nothing open;
-- statements of the interface that RTL simulation showed to be inexact,
-  left as they stand: a cutting beat also leaves the input register later
-  than the latency paragraph's bound; the open-load bit of `STATUS` can
-  fall for three cycles inside a short load; with the result stream stalled
-  a tile holds two complete loads and computes neither, where the text says
-  one computing and one loaded; and the write-before-read rule is stated
-  twice;
+- the status sweep's limits: since the interface does not fix the edge at
+  which a read samples its register, an open-load fall one edge late on
+  every tile at once would pass; it covers one load shape (one row, one
+  column, one beat per operand) with the result stream never stalled, so
+  the free-set bit never reads 0; the computing bit has no span that a read
+  must see high;
 - the hand-off scripts load a level as the view and flat scripts do
   (flow/handoff/sdc_load.tcl repeats lines of flow/handoff/views.tcl and
   scripts/flat_load.tcl), and the reset sweep's bench repeats the clock
@@ -188,7 +197,7 @@ package is installed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, cases up to date, bench, coverage and mutants of both levels through `signoff`, four-state simulation, the register port swept across `rst_n` (`make reset-sweep`), tile through global placement with its gates and floorplan check, early sign-off of both levels |
+| `make ci` | the test command: model self-test, cases up to date, bench, coverage and mutants of both levels through `signoff`, four-state simulation, the register port swept across `rst_n` (`make reset-sweep`), `STATUS` swept over a short load (`make status-sweep`), tile through global placement with its gates and floorplan check, early sign-off of both levels |
 | `make place-tile`, `make place-engine` | the flow of each level through global placement |
 | `make eco-engine` | the route stage's ECO again, from the database the stage kept from before it; `make final-engine` goes on from its result |
 | `make eco-slew-engine SIGNOFF_ENGINE_OUT=dir` | the slew ECO stage on the routed engine: repeaters along the routed wire of each pin that the sign-off in `dir` reads over the slew limit; not part of `make final-engine`, since its detailed routing did not converge on `final-engine-16` |
