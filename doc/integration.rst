@@ -163,7 +163,7 @@ between corners as the engine's does. Nothing is given or derived for TT,
 and no integration constraints are written for it.
 
 Every sink must lie within 595 ps. The top's registers are balanced to
-524 ps and the port registers to 548 ps at SS on the estimate of the tree
+524 ps and the output port registers to 548 ps at SS on the estimate of the tree
 (Specification, Clock tree); routed, the top's ``clk`` registers average
 483.0 ps, 112 ps before the neighbours' registers. Input setup and output
 hold are therefore the close checks at the boundary (see `Port timing`_).

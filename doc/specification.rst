@@ -544,10 +544,10 @@ input paths' hold buffers. With the fence 2 um from the edge
 
 The input paths need about 95 ps of hold delay at the slow corner, since
 their ports are timed from the reference register's early clock arrival and
-the input registers capture on their own late arrival: the derates of 0.95
-and 1.05 on about 500 ps of tree each, and the input registers' 24 ps late
-offset (global routing of ``final-engine-14``'s tree: -93.9 ps on
-``s_axis_fiber_tdata[60]``).
+the input registers capture on their own late arrival, with derates of 0.95
+and 1.05 on about 500 ps of tree each (global routing of
+``final-engine-14``'s tree, with the input registers one step late then:
+-93.9 ps on ``s_axis_fiber_tdata[60]``).
 
 Global routing weighs each layer's resistance on the clock nets and the most
 critical signal nets. Without that, the branch from the band's middle to the
@@ -633,7 +633,7 @@ the tiles is left as built. The target follows from the routed figures of
      - within 10 ps
    * - Target of the top's registers
      - 524 ps
-   * - Target of the port registers
+   * - Target of the output port registers
      - 548 ps
 
 The port registers must stay under 595 ps, so their target is at most
@@ -641,14 +641,26 @@ The port registers must stay under 595 ps, so their target is at most
 must lie within 100 ps of the latest tile sink, so the target is at least
 576 - 100 + 24 + 10 = 510 ps. The target of 524 ps lies between the two,
 nearer the upper bound, which the fiber inputs of the tiles favour.
-The port registers (the fiber input registers and ``s_axis_fiber_tready``,
-the result output registers and the register port's interface) take one
-step more than the others. Their mean then lies about 50 ps before the
-neighbours' 595 ps, where the output hold against the neighbours missed by
-27.9 ps with them some 90 ps before it (``flat-2``). The trunk is not
+The output port registers (``s_axis_fiber_tready``, the result output
+registers and the register port's interface) take one step more than the
+others. Their mean then lies about 50 ps before the neighbours' 595 ps,
+where the output hold against the neighbours missed by 27.9 ps with them
+some 90 ps before it (``flat-2``). The fiber input registers take no extra
+step, because each step of their own lateness becomes hold delay on every
+input path: one step late, a keep input of ``final-engine-18`` carried four
+delay cells (317 ps at SS) and missed setup by 11.4 ps in flat timing. The trunk is not
 balanced because M7's resistance estimates its long wires about 70 ps early,
 and balancing it to the target would clock the tiles late. For the same
 reason hold is not repaired after the tree.
+
+The clock gate of the fiber input registers stands at the band's west end
+and is fed from the trunk's west column tap, 66 um away, through a buffer
+beside the tap and a chain of delay buffers beside the gate, counted to its
+registers' target on the estimate. Fed from the register tree, its clock
+ran 340 um in three long hops, mostly wire, whose delay does not shrink
+with the corner as the cells of the other branches do. Its 299 registers
+stood 46 ps after the mean of the top's registers at SS, 58 ps at TT and
+67 ps at FF (``final-engine-18``), against the port skew limit of 50 ps.
 
 The estimate of 10 ps per unit held on ``final-engine-7``'s tree but not on
 ``final-engine-9``'s: on its extracted wires the fiber input registers stood
@@ -658,7 +670,7 @@ balancing, on the lower layers. The route stage's ECO therefore times the
 routed engine on extracted wires, takes out every balancing delay buffer
 whose delay no sink below it needs (each sink kept at or after the median of
 the top's register sinks, plus 10 ps, plus its own offset of one step for
-the port registers), and then repairs hold and setup, with hold held 15 ps
+the output port registers), and then repairs hold and setup, with hold held 15 ps
 above zero. The clocks of the hardened tiles are not touched. Its repairs
 keep the extracted wires of the nets that they leave alone and estimate
 each net that they create or reconnect by a Steiner tree on placement.

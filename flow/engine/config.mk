@@ -160,11 +160,14 @@ export SPGEMM_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export SPGEMM_CLOCK_WIRE_LAYER = M7
 # The top's registers are balanced to a fixed target and the tiles' trunk is
 # left as built, since M7's resistance puts the trunk about 70 ps early
-# against its routed 294 to 308 ps (flat-2). The target and the port
+# against its routed 294 to 308 ps (flat-2). The target and the output port
 # registers' offset are derived in the specification's clock section.
 export SPGEMM_CLOCK_TARGET = 524
-export SPGEMM_CLOCK_LATE_SINKS = u_distributor.in_* 24 u_distributor.s_axis_fiber_tready* 24 \
-  u_collector.m_axis_result_* 24 u_axil_interface.* 24
+export SPGEMM_CLOCK_LATE_SINKS = u_distributor.s_axis_fiber_tready* 24 u_collector.m_axis_result_* 24 \
+  u_axil_interface.* 24
+# the fiber input registers' gate hangs on the west column tap of the trunk
+# (flow/engine/clock_trunk.tcl)
+export SPGEMM_CLOCK_TAP_GATES = u_distributor.u_input_gate.u_cell*
 # Hold is repaired only on the extracted wires of the routed engine
 # (flow/common/eco_route.tcl). At the tree, M7's resistance puts the trunk
 # about 70 ps early, which made the tiles' outputs look early and took 5,187
