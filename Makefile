@@ -194,7 +194,7 @@ ENGINE_HOLD_SIGNOFF = $(ENGINE_WORK)/vt-signoff-hold/spgemm_engine
 
 final-engine: route-engine
 	@if [ $(ENGINE_RESULTS)/6_final.gds -nt $(ENGINE_RESULTS)/5_route.odb ]; then echo "engine GDS up to date"; \
-	  else $(ENGINE) finish; fi
+	  else $(MAKE) --no-print-directory eco-detours-engine && $(ENGINE) route && $(ENGINE) finish; fi
 	@if [ $(ENGINE_VT_STAMP) -nt $(ENGINE_RESULTS)/5_2_route_before_eco.odb ]; then echo "engine SLVT swap up to date"; else \
 	  signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_VT_SIGNOFF); \
 	  test -f $(ENGINE_VT_SIGNOFF)/timing/func/SS/max_slew.rpt && \
@@ -207,6 +207,17 @@ final-engine: route-engine
 	    $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_HOLD_SIGNOFF) && \
 	    if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi; \
 	  fi && touch $(ENGINE_VT_STAMP); fi
+
+# Routed nets that run over DETOUR_REROUTE_RATIO times their pins' half
+# perimeter plus 20 um, routed again over their pins' box
+# (flow/engine/eco_detours.tcl); make final-engine runs it before the finish.
+DETOUR_REROUTE_RATIO = 3
+.PHONY: eco-detours-engine
+eco-detours-engine:
+	$(OPENROAD) -python -exit scripts/net_detours.py $(ENGINE_RESULTS)/5_2_route.odb --ratio $(DETOUR_REROUTE_RATIO) \
+	  --names $(ENGINE_RESULTS)/detour_nets.txt; test $$? -le 1
+	$(ENGINE) run RUN_SCRIPT=$(abspath flow/engine/eco_detours.tcl) RUN_LOG_NAME_STEM=5_2_route_detours \
+	  SPGEMM_ECO_REROUTE_NETS=$(abspath $(ENGINE_RESULTS))/detour_nets.txt
 
 # The ECO of the route stage again, from the database that the stage kept
 # from before it (flow/common/eco_route.tcl); make route-engine then goes on

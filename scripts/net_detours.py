@@ -7,6 +7,7 @@ ECO replaces a global route's guides (flow/common/eco_guides.tcl). Exits 1
 when a net is listed, and 2 when the database has no routed signal net.
 
 Run inside OpenROAD: openroad -python -exit scripts/net_detours.py DB [--ratio 7]
+[--names FILE], where FILE receives every listed net's name, one a line.
 """
 
 import argparse
@@ -38,6 +39,7 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--ratio", type=float, default=7.0)
     parser.add_argument("--show", type=int, default=30, help="listed nets at most")
+    parser.add_argument("--names", help="file for the listed nets' names")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -64,6 +66,9 @@ def main():
         print(f"net_detours: no routed signal net in {args.database}")
         sys.exit(2)
     listed.sort(reverse=True)
+    if args.names:
+        with open(args.names, "w") as names:
+            names.writelines(f"{name}\n" for _, _, name, _ in listed)
     for length, half_perimeter, name, box in listed[: args.show]:
         print(
             f"  {name}: routed {length:.1f} um, pins {half_perimeter:.1f} um apart "

@@ -123,3 +123,49 @@ proc eco_mend_detours {label} {
   utl::info FLW 976 "ECO $label: guides of $mended nets replaced."
   return $mended
 }
+
+# Removes the nets' wires, guides them over their pins' box and routes them
+# again. Where the router stops on a pin without an access point (DRT-1231,
+# on a net that was not touched, as the routed engine's ECO rounds have
+# shown), that net's wires are removed too and the router runs again.
+proc eco_route_again {nets label} {
+  set block [ord::get_db_block]
+  foreach net $nets {
+    if {$net eq "NULL"} continue
+    eco_unroute $net
+  }
+  set arguments [route_stage_arguments]
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set round 0} {1} {incr round} {
+    if {![catch {detailed_route {*}$arguments} message]} break
+    if {$round >= 10 || ![string match "*DRT-1231*" $message]} {
+      error "$label: detailed routing failed: $message"
+    }
+    # the pin that the router named last
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      error "$label: DRT-1231 without a pin in $log."
+    }
+    set pin [lindex $pins end]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$label: no net at $pin."
+    }
+    utl::info FLW 988 "$label: $pin has no access point; [[$iterm getNet] getName] is routed again."
+    eco_unroute [$iterm getNet]
+  }
+  if {![design_is_routed]} {
+    error "$label: the design has unrouted nets."
+  }
+}
+
+proc eco_unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  eco_guide_over_pins $net
+}

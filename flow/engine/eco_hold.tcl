@@ -246,45 +246,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-proc hold_reroute {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  eco_guide_over_pins $net
-}
-
-foreach name [lsort -unique [concat $split_nets $merged_nets]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    hold_reroute $net
-  }
-}
-
-set arguments [route_stage_arguments]
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set round 0} {1} {incr round} {
-  if {![catch {detailed_route {*}$arguments} message]} break
-  if {$round >= 10 || ![string match "*DRT-1231*" $message]} {
-    error "Hold ECO: detailed routing failed: $message"
-  }
-  # the pin that the router named last
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0} {
-    error "Hold ECO: DRT-1231 without a pin in $log."
-  }
-  set pin [lindex $pins end]
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "Hold ECO: no net at $pin."
-  }
-  utl::info FLW 988 "Hold ECO: $pin has no access point; [[$iterm getNet] getName] is routed again."
-  hold_reroute [$iterm getNet]
-}
-if {![design_is_routed]} {
-  error "Hold ECO: the design has unrouted nets."
-}
+set names [lsort -unique [concat $split_nets $merged_nets]]
+eco_route_again [lmap name $names {$block findNet $name}] "Hold ECO"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

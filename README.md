@@ -35,19 +35,23 @@ estimates. The design is not signed off: the engine's `signoff run` of
 the neighbours' setup on one input path, and one tile input misses its
 budget by 3.2 ps.
 
-These layouts predate the register port's handling of `rst_n` (c7f9234),
-which changes the engine's RTL. The tile's RTL is unchanged since, and
-`final-tile-12` (733feb9, from an empty build folder) equals
-`final-tile-11` (SIGNOFF PASS with the same figures). The engine on
-c7f9234's RTL is `final-engine-18` (flow of 7472004 to 9a1fa3b), and
-runs/signoff.csv now holds the engine figures of its whole `signoff run
---record` (of f278e1d): SIGNOFF FAIL, with setup +3.1 ps, hold +9.1 ps,
-routing, DRC, LVS and drop (2.242%) passing, `electrical` open (6 pins) and
-two checks failing: `clocks` (the fiber input registers' skew to the other
-port registers, 58.0 ps at TT and 67.0 ps at FF against 50) and `levels`
-(the tile's sign-off record was made before the engine's RTL changed, and
-was not made again). The table's engine rows give `final-engine-16`'s
-figures unless they name `final-engine-18`.
+These layouts predate the register port's handling of `rst_n` (c7f9234)
+and the `STATUS` mend (c2aa13d), which change the engine's RTL. The tile's
+RTL is unchanged since, and `final-tile-12` (733feb9, from an empty build
+folder) equals `final-tile-11`; its whole `signoff run --record`, made
+again on c2aa13d's checkout, gives SIGNOFF PASS with the same figures. The
+engine on c7f9234's RTL is `final-engine-18` (flow of 7472004 to 9a1fa3b),
+whose whole `signoff run --record` (of f278e1d) gave SIGNOFF FAIL with setup
++3.1 ps, hold +9.1 ps, routing, DRC, LVS and drop (2.242%) passing,
+`electrical` open (6 pins), `clocks` failing (the fiber input registers'
+skew, 58.0 ps at TT and 67.0 ps at FF against 50) and `levels` failing;
+runs/signoff.csv holds its engine figures. The engine on HEAD's RTL is
+`final-engine-19` (c2aa13d, clock of 44f1b47), routed and finished but not
+signed off: `clocks` and `levels` pass (port skew 42.4, 37.7 and 35.3 ps at
+SS, TT and FF), and sign-off's timing reads setup -300.3 ps on 11
+endpoints, from ten nets that the route stage's detailed routing laid far
+round the band's middle. The table's engine rows give `final-engine-16`'s
+figures unless they name a later run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -66,9 +70,9 @@ figures unless they name `final-engine-18`.
 | SLVT share, tile | at most 28% of cells | 6.8% of 44,877 cells, every flop on its chain | `final-tile-11` floorplan check |
 | engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-16` sign-off |
 | engine routing | no overflow, no DRC | 0 overflow, 0 router markers; routing, DRC and LVS pass | `final-engine-16` sign-off |
-| engine setup and hold, both modes | no violation | `final-engine-18`: setup +3.1 ps, hold +9.1 ps, after the hold stage and SLVT swaps (-6.7 ps and -63.6 ps before them); `final-engine-16`: setup +31.1 ps, hold +2.3 ps (-32.6 ps on the keep check in `final-engine-15`, whose ECO timed its new nets on wire load models) | `final-engine-16` sign-off |
+| engine setup and hold, both modes | no violation | `final-engine-19`: setup -300.3 ps on 11 endpoints and hold -0.4 ps at FF on one, before the SLVT swap and hold stage, from ten detoured nets (`k_dim[16]`: 560.8 um for pins 72.4 um apart), fails; `final-engine-18`: setup +3.1 ps, hold +9.1 ps, after the hold stage and SLVT swaps (-6.7 ps and -63.6 ps before them); `final-engine-16`: setup +31.1 ps, hold +2.3 ps | `final-engine-19` sign-off's timing, `final-engine-18` and `final-engine-16` sign-offs |
 | engine slew and load limits | no violation | 6 pins over 0.32 ns at every corner, worst 0.536 ns at SS, the ends of six scan output nets that the router took 213 to 281 um round a lower tile on M2 and M3 (9 pins, 0.613 ns, in `final-engine-15`), open | `final-engine-16` sign-off |
-| engine clock, port register skew | at most 50 ps, slew 60 ps | `final-engine-18`: port skew 58.0 ps at TT and 67.0 ps at FF (fiber input registers late), fails; `final-engine-16`: 46.4 ps at SS, slew 33.9 ps at most | `final-engine-18` and `final-engine-16` sign-offs |
+| engine clock, port register skew | at most 50 ps, slew 60 ps | `final-engine-19`: 42.4 ps at SS, 37.7 ps at TT, 35.3 ps at FF (the registered `tready`), slew 36.5 ps at most, passes; `final-engine-18`: 58.0 ps at TT and 67.0 ps at FF (fiber input registers late), failed | `final-engine-19` (`signoff run --only clocks,levels`) and `final-engine-18` sign-off |
 | engine RTL against the final netlist | equal | pass | `final-engine-16` sign-off |
 | engine static IR drop | at most 2.25% | 2.212% VDD, 2.242% VSS at 605.2 mW | `final-engine-16` sign-off |
 | drop over both levels | at most 3% a rail | 0.561% + 2.212% = 2.773% VDD, 0.514% + 2.242% = 2.756% VSS | `final-tile-11`, `final-engine-16` sign-offs |
@@ -123,6 +127,14 @@ Closed since `final-engine-16`:
   box for a net whose incremental global route runs over 7 times its pins'
   half perimeter plus 20 um (`make net-detours-engine` lists routed nets
   over that measure, and fails on `final-engine-17`'s 21 nets);
+- the engine's port register skew at every corner: the fiber input
+  registers' clock gate is fed from the trunk's west column tap through
+  delay buffers, where its clock had run 340 um of mostly wire from the
+  register tree, and the input registers take no extra step of lateness
+  (`final-engine-19`: 42.4, 37.7 and 35.3 ps at SS, TT and FF against 50;
+  `final-engine-18`: 46.4, 58.0 and 67.0 ps);
+- `levels`: the tile's whole sign-off made again on c2aa13d's checkout
+  (SIGNOFF PASS, the figures of `final-tile-11`);
 - the open-load bit of `STATUS` holds the distributor's open flag three
   cycles longer, so that it no longer falls for three cycles inside a load
   whose last beat leaves within three cycles of its first (`make
@@ -138,20 +150,26 @@ Closed since `final-engine-16`:
 
 Open, each with its figure in signoff/pending where sign-off judges it:
 
-- the engine signed off on HEAD's RTL. `final-engine-18` (c7f9234) gives
-  SIGNOFF FAIL: the fiber input registers' clock stands 58.0 ps (TT) and
-  67.0 ps (FF) after the mean of the port registers (limit 50 ps; SS
-  passes), and `levels` needs the tile's `signoff run` again on HEAD (its
-  layout and RTL are unchanged). Setup and hold pass after the new hold
-  stage and SLVT swaps, which mended the fiber keep check (-6.7 ps and
-  -63.6 ps at sign-off before them). The box guides of the route stage's
-  ECO have not been seen routed: `final-engine-18`'s ECO had no net to
-  guide that way;
+- the engine signed off on HEAD's RTL. `final-engine-19` (c2aa13d) passes
+  `clocks` and `levels`, but its sign-off timing reads setup -300.3 ps on
+  11 endpoints, hold -0.4 ps at FF and 23 slew pins: the route stage's
+  detailed routing laid ten nets of the band's middle 502 to 727 um for
+  pins 72 to 127 um apart, under the guard's measure of seven times. The
+  detour stage (`make eco-detours-engine`, in `make final-engine` before
+  the finish) routes the nets over three times that measure again over
+  their pins' box; on `final-engine-19` its routing had not ended when this
+  status was written (2,921 and 681 markers, a DRT-1231 retry, then 3,607),
+  so the SLVT swap, the hold stage, the whole `signoff run` and the
+  project's checks have not run on it. The route stage's box guides
+  (23 nets on `final-engine-19`) routed without detour;
 - flat timing on `final-engine-18` and `final-tile-12` (`make signoff`'s
   project checks, after the engine's sign-off): setup -11.4 ps at SS on one
   endpoint, slew over the limit on 40 pins, setup against the neighbours'
   registers -77.7 ps; the clock report over both levels passes (latency
-  535.1 ps, skew 74.3 ps at SS). The table's flat rows stay `flat-8`'s;
+  535.1 ps, skew 74.3 ps at SS). The keep input of the setup miss carried
+  four hold cells for its register's one-step lateness, which
+  `final-engine-19` drops; flat timing has not run on `final-engine-19`.
+  The table's flat rows stay `flat-8`'s;
 
 - the engine's slew (`final-engine-16`): 6 pins over 0.32 ns, worst
   0.536 ns, at the ends of six scan output nets that the router took 213 to
@@ -177,8 +195,10 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   must see high;
 - the hand-off scripts load a level as the view and flat scripts do
   (flow/handoff/sdc_load.tcl repeats lines of flow/handoff/views.tcl and
-  scripts/flat_load.tcl), and the reset sweep's bench repeats the clock
-  set-up of the other benches;
+  scripts/flat_load.tcl); the two sweep benches share their clocks and
+  register write (tb/spgemm_sweep_bench.svh), but the four-state bench
+  still repeats that clock set-up, and tb/status_sweep.sh has the shape of
+  tb/reset_sweep.sh;
 - folding the repeated assertion guards of the tile's RTL into one module,
   which waits for the next tile build (`final-tile-11` was built on the RTL
   as it stood). The bench's AXI4-Lite write and read
@@ -202,6 +222,7 @@ package is installed.
 | `make eco-engine` | the route stage's ECO again, from the database the stage kept from before it; `make final-engine` goes on from its result |
 | `make eco-slew-engine SIGNOFF_ENGINE_OUT=dir` | the slew ECO stage on the routed engine: repeaters along the routed wire of each pin that the sign-off in `dir` reads over the slew limit; not part of `make final-engine`, since its detailed routing did not converge on `final-engine-16` |
 | `make final-tile`, `make final-engine` | each level to GDS; the engine builds the tile first, and takes views of the globally routed tile up to its tree and the final views from its global routing on, so `make -j2 final-engine` runs the engine's first stages beside the tile's detailed routing; the finish step runs only when the routed database is newer than the GDS; after the engine's finish, sign-off's slack and slew of the finished engine (`signoff run --only slack,electrical`, about 2 minutes) feed the in-place SLVT swap (`make eco-vt-engine`) and then the hold stage (`make eco-hold-engine`: delay cells off a failing setup path, and before the own load pins of each hold path, with the split nets routed again), and the finish runs again if a cell changed |
+| `make eco-detours-engine` | the detour stage on the routed engine: routed nets over 3 times their pins' half perimeter plus 20 um lose their wires and are routed again over their pins' box; `make final-engine` runs it before the finish |
 | `make net-detours-engine` | lists the finished engine's routed signal nets that run over 7 times their pins' half perimeter plus 20 um, the measure by which the route stage's ECO replaces a global route's guides; fails if any |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, then the project's own checks: floorplan and Vt targets, scan shift through every chain, four-state simulation of the netlists, the routed nets' detours, flat timing in both modes at both corners (slack, slew and load over both levels, and the ports against the neighbours' registers), clock latency and skew per tile, and the tile port budget record; `SIGNOFF_ARGS` is passed to each `signoff run` (for instance `--record -j 14`) |
 | `make signoff-tile`, then `make signoff SIGNOFF_LEVELS=engine` | the same in two parts, so that the tile's sign-off runs beside the engine's route stage |
