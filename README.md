@@ -157,10 +157,12 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   pins 72 to 127 um apart, under the guard's measure of seven times. The
   detour stage (`make eco-detours-engine`, in `make final-engine` before
   the finish) routes the nets over three times that measure again over
-  their pins' box; on `final-engine-19` its routing had not ended when this
-  status was written (2,921 and 681 markers, a DRT-1231 retry, then 3,607),
-  so the SLVT swap, the hold stage, the whole `signoff run` and the
-  project's checks have not run on it. The route stage's box guides
+  their pins' box; on `final-engine-19` its routing was stopped after 21
+  passes for lack of time, standing at 737 to 775 markers on the
+  collector's gated clock nets against the rails (as in
+  `final-engine-18`'s hold stage), so its result is unknown, and the SLVT
+  swap, the hold stage, the whole `signoff run` and the project's checks
+  have not run on this layout. The route stage's box guides
   (23 nets on `final-engine-19`) routed without detour;
 - flat timing on `final-engine-18` and `final-tile-12` (`make signoff`'s
   project checks, after the engine's sign-off): setup -11.4 ps at SS on one
