@@ -312,10 +312,10 @@ four-state:
 	bash tb/four_state.sh
 
 reset-sweep:
-	$(if $(RTL_DIR),RTL_FILES="$(wildcard $(abspath $(RTL_DIR))/*.sv)") bash tb/reset_sweep.sh
+	$(if $(RTL_DIR),RTL_FILES="$(wildcard $(abspath $(RTL_DIR))/*.sv)") bash tb/sweep.sh reset
 
 status-sweep:
-	$(if $(RTL_DIR),RTL_FILES="$(wildcard $(abspath $(RTL_DIR))/*.sv)") bash tb/status_sweep.sh
+	$(if $(RTL_DIR),RTL_FILES="$(wildcard $(abspath $(RTL_DIR))/*.sv)") bash tb/sweep.sh status
 
 # placement, macros and supplies of the placed tile
 check-flow-tile: place-tile

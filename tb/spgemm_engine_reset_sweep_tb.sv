@@ -293,31 +293,7 @@ module spgemm_engine_reset_sweep_tb;
       accepted_after_reset[channel] = 0;
     end
 
-    rst_n = 1'b0;
-    s_axil_aresetn = 1'b0;
-    s_axis_fiber_tvalid = 1'b0;
-    s_axis_fiber_tdata = '0;
-    s_axis_fiber_tkeep = '0;
-    s_axis_fiber_tlast = 1'b0;
-    s_axis_fiber_tdest = 3'd0;
-    s_axis_fiber_tuser = 2'd0;
-    m_axis_result_tready = 1'b1;
-    s_axil_awvalid = 1'b0;
-    s_axil_awaddr = 12'd0;
-    s_axil_wvalid = 1'b0;
-    s_axil_wdata = 32'd0;
-    s_axil_wstrb = 4'd0;
-    s_axil_bready = 1'b1;
-    s_axil_arvalid = 1'b0;
-    s_axil_araddr = 12'd0;
-    s_axil_rready = 1'b1;
-    scan_en = 1'b0;
-    scan_in = 36'd0;
-
-    repeat (8) @(negedge clk);
-    s_axil_aresetn = 1'b1;
-    repeat (8) @(negedge clk);
-    rst_n = 1'b1;
+    start_engine;
     repeat (24) @(negedge clk);
     armed = 1'b1;
 

@@ -199,8 +199,7 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   (flow/handoff/sdc_load.tcl repeats lines of flow/handoff/views.tcl and
   scripts/flat_load.tcl); the two sweep benches share their clocks and
   register write (tb/spgemm_sweep_bench.svh), but the four-state bench
-  still repeats that clock set-up, and tb/status_sweep.sh has the shape of
-  tb/reset_sweep.sh;
+  still repeats that clock set-up;
 - folding the repeated assertion guards of the tile's RTL into one module,
   which waits for the next tile build (`final-tile-11` was built on the RTL
   as it stood). The bench's AXI4-Lite write and read
