@@ -6,7 +6,7 @@ perimeter of its pins' box + 20 um), the measure by which the route stage's
 ECO replaces a global route's guides (flow/common/eco_guides.tcl). Exits 1
 when a net is listed, and 2 when the database has no routed signal net.
 
-Run inside OpenROAD: openroad -python -exit scripts/net_detours.py DB [--ratio 7]
+Run inside OpenROAD: openroad -python -exit scripts/net_detours.py DB [--ratio 3]
 [--names FILE], where FILE receives every listed net's name, one a line.
 """
 
@@ -37,7 +37,7 @@ def pin_box(net):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("database")
-    parser.add_argument("--ratio", type=float, default=7.0)
+    parser.add_argument("--ratio", type=float, default=3.0)
     parser.add_argument("--show", type=int, default=30, help="listed nets at most")
     parser.add_argument("--names", help="file for the listed nets' names")
     args = parser.parse_args()

@@ -52,8 +52,10 @@ export SPGEMM_ECO_ESTIMATE = placement
 # perimeter of its pins plus 20 um is guided over its pins' box instead
 # (flow/common/eco_guides.tcl): final-engine-17's ECO routed 21 nets of
 # 5 to 67 um round a tile column (8.2 to 26.1 times), while no other net's
-# guides passed 5.4 times.
-export SPGEMM_ECO_DETOUR_RATIO = 7
+# guides passed 5.4 times. Nets of the same kind with pins 72 to 127 um
+# apart run at four to seven times (final-engine-19: routed 502 to 727 um
+# round a tile, setup -300 ps at sign-off), so the measure is three times.
+export SPGEMM_ECO_DETOUR_RATIO = 3
 # The routed clock wires run on lower layers than the balancing estimates, so
 # that some branches come out later than their goal: on final-engine-9's
 # extracted wires the fiber input registers stood 60 to 130 ps after the

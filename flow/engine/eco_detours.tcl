@@ -1,10 +1,9 @@
 # Nets that the detailed router laid far round their pins, routed again over
-# their pins' box. After final-engine-19's route stage, k_dim[16] ran 560.8 um
-# for pins 72.4 um apart, round the band's middle, and its INVx2 driver saw
-# 114 fF: setup missed by 300 ps. The route stage's ECO replaces only global
-# routes over seven times the pins' half perimeter plus 20 um; the routed
-# nets over SPGEMM_ECO_REROUTE_RATIO times it are listed by
-# scripts/net_detours.py into SPGEMM_ECO_REROUTE_NETS.
+# their pins' box. scripts/net_detours.py lists the routed nets over the
+# stage's ratio into SPGEMM_ECO_REROUTE_NETS. A detour costs setup where a
+# small driver meets the wire: on final-engine-19, k_dim[16] ran 560.8 um for
+# pins 72.4 um apart, round the band's middle, its INVx2 saw 114 fF and setup
+# missed by 300 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set common [file join [file dirname [file normalize [info script]]] .. common]

@@ -124,7 +124,7 @@ Closed since `final-engine-16`:
   (`make eco-hold-engine`: delay cells off a failing setup path, then
   before the own load pins of each hold path, where setup keeps 5 ps), the
   SLVT swap in rounds, and, in the route stage's ECO, guides over the pins'
-  box for a net whose incremental global route runs over 7 times its pins'
+  box for a net whose incremental global route runs over 3 times its pins'
   half perimeter plus 20 um (`make net-detours-engine` lists routed nets
   over that measure, and fails on `final-engine-17`'s 21 nets);
 - the engine's port register skew at every corner: the fiber input
@@ -224,7 +224,7 @@ package is installed.
 | `make eco-slew-engine SIGNOFF_ENGINE_OUT=dir` | the slew ECO stage on the routed engine: repeaters along the routed wire of each pin that the sign-off in `dir` reads over the slew limit; not part of `make final-engine`, since its detailed routing did not converge on `final-engine-16` |
 | `make final-tile`, `make final-engine` | each level to GDS; the engine builds the tile first, and takes views of the globally routed tile up to its tree and the final views from its global routing on, so `make -j2 final-engine` runs the engine's first stages beside the tile's detailed routing; the finish step runs only when the routed database is newer than the GDS; after the engine's finish, sign-off's slack and slew of the finished engine (`signoff run --only slack,electrical`, about 2 minutes) feed the in-place SLVT swap (`make eco-vt-engine`) and then the hold stage (`make eco-hold-engine`: delay cells off a failing setup path, and before the own load pins of each hold path, with the split nets routed again), and the finish runs again if a cell changed |
 | `make eco-detours-engine` | the detour stage on the routed engine: routed nets over 3 times their pins' half perimeter plus 20 um lose their wires and are routed again over their pins' box; `make final-engine` runs it before the finish |
-| `make net-detours-engine` | lists the finished engine's routed signal nets that run over 7 times their pins' half perimeter plus 20 um, the measure by which the route stage's ECO replaces a global route's guides; fails if any |
+| `make net-detours-engine` | lists the finished engine's routed signal nets that run over 3 times their pins' half perimeter plus 20 um, the measure by which the route stage's ECO replaces a global route's guides; fails if any |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, then the project's own checks: floorplan and Vt targets, scan shift through every chain, four-state simulation of the netlists, the routed nets' detours, flat timing in both modes at both corners (slack, slew and load over both levels, and the ports against the neighbours' registers), clock latency and skew per tile, and the tile port budget record; `SIGNOFF_ARGS` is passed to each `signoff run` (for instance `--record -j 14`) |
 | `make signoff-tile`, then `make signoff SIGNOFF_LEVELS=engine` | the same in two parts, so that the tile's sign-off runs beside the engine's route stage |
 | `make handoff RUN_NAME=run`, `make -k check-handoff check-sdc-fails` | the hand-off views of both levels into build/handoff with a manifest, and the checks of the engine's Liberty arcs against flat timing, of its LEF pins against the floorplan, and of each hand-off SDC, read in a session without sign-off's helper, against the flow's own constraints at every port; `check-sdc-fails` must fail on the constraints/ files as earlier hand-offs copied them |
