@@ -124,6 +124,25 @@ proc eco_mend_detours {label} {
   return $mended
 }
 
+# Takes the clock tree's non-default rules (double width and spacing) off the
+# routed clock nets, whose wires stay as they are. Read from the database
+# in a later session, the rules made the router count the wires of the
+# gated clocks' root nets beside the rails and their gate cells as spacing
+# markers that it could not clear: final-engine-18's hold stage stood at
+# 563 markers until its last pass, final-engine-19's detour stage at 737 to
+# 775, final-engine-20's hold stage at 538 after a 13-minute first pass,
+# while sign-off's DRC, which checks the kit's own spacing, found none.
+proc eco_release_rules {label} {
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  utl::info FLW 999 "$label: non-default rules taken off $released routed nets."
+}
+
 # Removes the nets' wires, guides them over their pins' box and routes them
 # again. Where the router stops on a pin without an access point (DRT-1231,
 # on a net that was not touched, as the routed engine's ECO rounds have
@@ -134,6 +153,7 @@ proc eco_route_again {nets label} {
     if {$net eq "NULL"} continue
     eco_unroute $net
   }
+  eco_release_rules $label
   set arguments [route_stage_arguments]
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   for {set round 0} {1} {incr round} {

@@ -10,7 +10,7 @@
 # For the worst hold path under SPGEMM_ECO_HOLD_FIX_MARGIN (ps, at either
 # corner), a delay cell goes in front of a load pin of the data path, after
 # the launching register or the port's buffer, so that only the paths
-# through that pin are delayed: the first pin and the longest of
+# through that pin are delayed: the pin nearest the endpoint and the longest of
 # SPGEMM_ECO_HOLD_CELLS_TRIED that leave setup through the pin the same
 # margin at SS; then the next worst path, up to SPGEMM_ECO_HOLD_CELLS cells.
 # Timing reads sign-off's parasitics of the
@@ -27,6 +27,7 @@ load_design 5_2_route.odb 5_1_grt.sdc
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_hold.odb
 set common [file join [file dirname [file normalize [info script]]] .. common]
 source $common/eco_guides.tcl
+source $common/eco_paths.tcl
 source $common/signal_wires.tcl
 
 set ::clock_tree_built 1
@@ -53,17 +54,9 @@ proc hold_report {label} {
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
 }
 
-proc hold_sequential {pin} {
-  if {[get_cells -quiet -of_objects $pin] eq ""} {
-    return 1
-  }
-  set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-  return [regexp {^(SDF|DFF|ICG|fakeram|spgemm_tile)} $cell]
-}
-
 # the worst hold path under the margin at either corner, as its endpoint,
-# slack and pins, or ""; a path end is read at once, since the next search
-# (a pin's slack too) reuses its storage
+# slack and data path load pins, or ""; a path end is read at once, since
+# the next search (a pin's slack too) reuses its storage
 proc hold_worst {margin} {
   set worst_corner ""
   set worst_slack ""
@@ -85,29 +78,23 @@ proc hold_worst {margin} {
     -group_path_count 1 -endpoint_path_count 1] {
     set slack [get_property $path_end slack]
     if {$worst eq "" || $slack < [lindex $worst 1]} {
-      set worst [list [get_full_name [get_property $path_end endpoint]] $slack [[$path_end path] pins]]
+      set worst [list [get_full_name [get_property $path_end endpoint]] $slack [hold_load_pins $path_end]]
     }
   }
   return $worst
 }
 
-# the data path's load pins, after the launching register or the port's
-# buffer, which stays by its port
-proc hold_load_pins {pins} {
-  set start 0
-  for {set i 0} {$i < [llength $pins]} {incr i} {
-    if {[hold_sequential [lindex $pins $i]]} {
-      set start [expr {$i + 1}]
-    }
-  }
+# the data path's load pins, endpoint first (eco_paths.tcl), without the
+# port's buffer, which stays by its port
+proc hold_load_pins {path_end} {
   set loads {}
-  foreach pin [lrange $pins $start end] {
+  foreach pin [eco_data_path_pins $path_end] {
     if {[get_property $pin direction] eq "input"} {
       lappend loads $pin
     }
   }
-  if {[get_cells -quiet -of_objects [lindex $pins 0]] eq ""} {
-    set loads [lrange $loads 1 end]
+  if {[eco_port_launched $path_end]} {
+    set loads [lrange $loads 0 end-1]
   }
   return $loads
 }
@@ -130,7 +117,7 @@ while {[llength $removed] < $limit} {
   set endpoint [get_full_name [get_property $path_end endpoint]]
   # the delay cell nearest the endpoint, with its delay on this path
   set last ""
-  foreach pin [[$path_end path] pins] {
+  foreach pin [eco_data_path_pins $path_end] {
     if {[get_property $pin direction] ne "output"} continue
     set cell [get_cells -of_objects $pin]
     if {![string match "HB*" [get_property [get_lib_cells -of_objects $cell] name]]} continue
@@ -138,6 +125,7 @@ while {[llength $removed] < $limit} {
     set delay [expr {max([get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise],
       [get_property $pin arrival_max_fall] - [get_property $input arrival_max_fall])}]
     set last [list [get_full_name $cell] $delay]
+    break
   }
   if {$last eq ""} {
     utl::warn FLW 990 [format "Hold ECO: setup to %s at %.1f ps has no delay cell to take out." $endpoint $slack]
@@ -200,7 +188,7 @@ while {[llength $inserted] < $limit} {
   if {$worst eq ""} break
   lassign $worst endpoint slack pins
   set placed ""
-  foreach pin [hold_load_pins $pins] {
+  foreach pin $pins {
     set room [get_property $pin slack_max]
     if {$room eq "" || $room < $margin} continue
     foreach cell $delay_cells {

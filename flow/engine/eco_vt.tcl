@@ -5,6 +5,7 @@
 # the same layout (SPGEMM_ECO_SIGNOFF).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+source [file join [file dirname [file normalize [info script]]] .. common eco_paths.tcl]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_vt.odb
 
 set ::clock_tree_built 1
@@ -40,29 +41,13 @@ set swapped 0
 # may now be under the margin (final-engine-18's keep check took four
 # rounds, one run of this stage each, on the same parasitics), until a
 # round swaps nothing or SPGEMM_ECO_VT_ROUNDS rounds have run
-proc vt_sequential {pin} {
-  if {[get_cells -quiet -of_objects $pin] eq ""} {
-    return 1
-  }
-  set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-  return [regexp {^(SDF|DFF|ICG|fakeram|spgemm_tile)} $cell]
-}
-
 set rounds [expr {[info exists ::env(SPGEMM_ECO_VT_ROUNDS)] ? $::env(SPGEMM_ECO_VT_ROUNDS) : 1}]
 for {set round 0} {$round < $rounds} {incr round} {
   set before $swapped
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(SPGEMM_ECO_VT_MARGIN) \
     -group_path_count 1000 -endpoint_path_count 1]
   foreach path_end $paths {
-    # the data path starts after the launching register or port
-    set pins [[$path_end path] pins]
-    set start 0
-    for {set i 0} {$i < [llength $pins]} {incr i} {
-      if {[vt_sequential [lindex $pins $i]]} {
-        set start [expr {$i + 1}]
-      }
-    }
-    foreach pin [lrange $pins $start end] {
+    foreach pin [eco_data_path_pins $path_end] {
       if {[get_property $pin direction] ne "output"} continue
       incr swapped [vt_swap [get_cells -of_objects $pin]]
     }
@@ -83,6 +68,25 @@ foreach line [split [read $report] "\n"] {
   dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
 }
 close $report
+# the driver of each tile input over SPGEMM_TILE_INPUT_SLEW: sign-off reads
+# no limit at those pins, since the tile's views carry none, while flat
+# timing reads the slew at the tile's first cell against its own limit (on
+# final-engine-19's extracted wires 40 tile inputs stood at 322 to 1,485 ps,
+# most of them behind a BUFx2 to BUFx5 driving a tile above and one below
+# the band)
+if {[info exists ::env(SPGEMM_TILE_INPUT_SLEW)] && $::env(SPGEMM_TILE_INPUT_SLEW) ne ""} {
+  set tile_pins 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == spgemm_tile" *] -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $::env(SPGEMM_TILE_INPUT_SLEW)} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_property $pin lib_pin_name] eq "clk"} continue
+    incr tile_pins
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  utl::info FLW 998 "VT swap: $tile_pins tile inputs over $::env(SPGEMM_TILE_INPUT_SLEW) ps of slew."
+}
 foreach name [dict keys $drivers] {
   incr swapped [vt_swap [get_cells $name]]
 }
