@@ -13,6 +13,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] .. common signal_wires.tcl]
+source [file join [file dirname [info script]] .. common eco_guides.tcl]
 set block [ord::get_db_block]
 
 set reports {}
@@ -130,6 +131,7 @@ if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWA
   lappend arguments -resistance_aware
 }
 global_route {*}$arguments
+eco_release_rules "Slew ECO"
 detailed_route {*}[route_stage_arguments]
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_slew.log
 if {![design_is_routed]} {

@@ -10,55 +10,38 @@ matches in BF16 and accumulate in FP32, and the output tiles leave on a
 the status. The specification is in [doc/specification.rst](doc/specification.rst)
 and the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed engine (final-engine-16): eight tile abstracts, the band of top logic between the rows, routing shown](runs/spgemm_engine_routed.png)
+![routed engine (final-engine-20): eight tile abstracts, the band of top logic between the rows, routing shown](runs/spgemm_engine_routed.png)
 
 ## Targets and results
 
 Figures come from the runs named in [runs/README.rst](runs/README.rst), with
 W = 3. The tile's figures are from `final-tile-11`, built from an empty
-build folder in a clean checkout of 2439b33, and its whole `signoff run
---record`, which gives SIGNOFF PASS. The engine's figures are from
-`final-engine-16` (views of `final-tile-11`; the route stage's ECO of
-506fbc6 run again on `final-engine-15`'s database from before it, then the
-SLVT swap of the same commit's `make final-engine`) and its whole `signoff run
---record`, whose engine rows in runs/signoff.csv `final-engine-18`'s
-record (below) has since replaced; the engine's floorplan check, scan shift and
-the four-state run of the final netlists come from the project's checks
-run on the same layouts, and flat timing, the clock report over both
-levels and the port budget record from `flat-8` (a454b44) on
-`final-engine-16` and `final-tile-11`. runs/README.rst lists what each
+build folder in a clean checkout of 2439b33; `final-tile-12` (733feb9, from
+an empty build folder) equals it, and its whole `signoff run --record`,
+made again on c2aa13d's checkout, gives SIGNOFF PASS with the same figures.
+The engine's figures are from `final-engine-20`: HEAD's RTL (unchanged
+since c2aa13d), views of `final-tile-12`, the route stage's ECO with the
+guard of 4160470 and the detour stage, SLVT swap and hold stage of
+286b428's `make final-engine`, and its whole `signoff run --record`, whose
+engine rows are in runs/signoff.csv. The engine's floorplan check, scan
+shift, the four-state run of the final netlists and the hand-off come from
+the project's checks run on the same layouts, and flat timing, the clock
+report over both levels and the port budget record from `flat-9` on
+`final-engine-20` and `final-tile-12`. runs/README.rst lists what each
 stage of those runs read. Slack is at SS with 5% OCV and 30 ps of setup
 uncertainty. Figures that rest on the SRAMs' typical-only views are
 estimates. The design is not signed off: the engine's `signoff run` of
-`final-engine-16` gives SIGNOFF OPEN, 27 checks passing and `electrical`
-(6 pins over the slew limit) open; flat timing misses the slew limit and
-the neighbours' setup on one input path, and one tile input misses its
-budget by 3.2 ps.
-
-These layouts predate the register port's handling of `rst_n` (c7f9234)
-and the `STATUS` mend (c2aa13d), which change the engine's RTL. The tile's
-RTL is unchanged since, and `final-tile-12` (733feb9, from an empty build
-folder) equals `final-tile-11`; its whole `signoff run --record`, made
-again on c2aa13d's checkout, gives SIGNOFF PASS with the same figures. The
-engine on c7f9234's RTL is `final-engine-18` (flow of 7472004 to 9a1fa3b),
-whose whole `signoff run --record` (of f278e1d) gave SIGNOFF FAIL with setup
-+3.1 ps, hold +9.1 ps, routing, DRC, LVS and drop (2.242%) passing,
-`electrical` open (6 pins), `clocks` failing (the fiber input registers'
-skew, 58.0 ps at TT and 67.0 ps at FF against 50) and `levels` failing;
-runs/signoff.csv holds its engine figures. The engine on HEAD's RTL is
-`final-engine-19` (c2aa13d, clock of 44f1b47), routed and finished but not
-signed off: `clocks` and `levels` pass (port skew 42.4, 37.7 and 35.3 ps at
-SS, TT and FF), and sign-off's timing reads setup -300.3 ps on 11
-endpoints, from ten nets that the route stage's detailed routing laid far
-round the band's middle. The table's engine rows give `final-engine-16`'s
-figures unless they name a later run.
+`final-engine-20` gives SIGNOFF OPEN, 28 checks passing and `electrical`
+(6 pins over the slew limit) open; flat timing misses the slew limit and the
+neighbours' setup on the fiber input paths, and one tile input misses its
+budget by 3.9 ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | input rate, workload | at least 950 beats per 1,000 cycles | 1,000 | `bench` |
 | products, workload | at least 80% of 8 W a cycle | 21,416 per 1,000 cycles (89%) | `bench` |
-| bench runs | all pass | 15 of 15 on the RTL | `final-engine-16` sign-off |
-| mutants, engine and tile | 26 of 30, 14 of 20 in control | pass at both levels | `final-engine-16` and `final-tile-11` sign-offs |
+| bench runs | all pass | 15 of 15 on the RTL | `final-engine-20` sign-off |
+| mutants, engine and tile | 26 of 30, 14 of 20 in control | pass at both levels | `final-engine-20` and `final-tile-11` sign-offs |
 | coverage, both levels | 90% of lines and branches | pass at both levels | same runs |
 | tile cells | planned 26,000 | 35,791 synthesized, 44,877 placed | `final-tile-11` |
 | tile outline | 52% starting utilization | 161.1 x 149.0 um (24,008 um2), 51.7% at start, 56.8% routed | `final-tile-11` |
@@ -68,26 +51,26 @@ figures unless they name a later run.
 | tile power | (estimate) | 74.7 mW at the workload | `final-tile-11` sign-off |
 | tile static IR drop | at most 0.75% | 0.561% VDD, 0.514% VSS (0.791% in `final-tile-8`, before the row-end straps) | `final-tile-11` sign-off |
 | SLVT share, tile | at most 28% of cells | 6.8% of 44,877 cells, every flop on its chain | `final-tile-11` floorplan check |
-| engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-16` sign-off |
-| engine routing | no overflow, no DRC | 0 overflow, 0 router markers; routing, DRC and LVS pass | `final-engine-16` sign-off |
-| engine setup and hold, both modes | no violation | `final-engine-19`: setup -300.3 ps on 11 endpoints and hold -0.4 ps at FF on one, before the SLVT swap and hold stage, from ten detoured nets (`k_dim[16]`: 560.8 um for pins 72.4 um apart), fails; `final-engine-18`: setup +3.1 ps, hold +9.1 ps, after the hold stage and SLVT swaps (-6.7 ps and -63.6 ps before them); `final-engine-16`: setup +31.1 ps, hold +2.3 ps | `final-engine-19` sign-off's timing, `final-engine-18` and `final-engine-16` sign-offs |
-| engine slew and load limits | no violation | 6 pins over 0.32 ns at every corner, worst 0.536 ns at SS, the ends of six scan output nets that the router took 213 to 281 um round a lower tile on M2 and M3 (9 pins, 0.613 ns, in `final-engine-15`), open | `final-engine-16` sign-off |
-| engine clock, port register skew | at most 50 ps, slew 60 ps | `final-engine-19`: 42.4 ps at SS, 37.7 ps at TT, 35.3 ps at FF (the registered `tready`), slew 36.5 ps at most, passes; `final-engine-18`: 58.0 ps at TT and 67.0 ps at FF (fiber input registers late), failed | `final-engine-19` (`signoff run --only clocks,levels`) and `final-engine-18` sign-off |
-| engine RTL against the final netlist | equal | pass | `final-engine-16` sign-off |
-| engine static IR drop | at most 2.25% | 2.212% VDD, 2.242% VSS at 605.2 mW | `final-engine-16` sign-off |
-| drop over both levels | at most 3% a rail | 0.561% + 2.212% = 2.773% VDD, 0.514% + 2.242% = 2.756% VSS | `final-tile-11`, `final-engine-16` sign-offs |
-| engine gate-level runs | all pass | pass | `final-engine-16` sign-off |
-| SLVT share, engine | at most 28% of cells | 5.5% of 23,128 cells, 3,763 flops on the four top chains | `final-engine-16` floorplan check |
-| flat timing, both modes and corners | no violation | setup and hold met in both modes at both corners (func setup +35.3 ps and hold +0.6 ps at SS, +261.5 and +4.8 ps at FF); slew over the limit on 31 pins at SS and 12 at FF: the engine's 6 and the tiles' hold cells right behind `scan_in`, `fib_data` and `fib_k_dim` pins of the west tiles (worst 562.9 ps); against the neighbours' registers setup -42.8 ps at SS (`s_axis_fiber_tkeep[6]` to `in_pair_valid[1]`; -106.6 ps in `flat-7`), hold +45.4 ps at SS and +11.2 ps at FF; open | `flat-8` |
-| clock latency, engine pin to any sink | at most 595 ps | 533.3 ps | `flat-8` |
-| clock skew over both levels | at most 100 ps | 71.6 ps at SS, 67.9 ps at FF | `flat-8` |
-| eight tile clock pins | within 15 ps | 9.7 ps at SS, 7.8 ps at FF | `flat-8` |
-| clock inside a tile, the specification's split | 280 ps from the tile pin, 50 ps of skew; trunk 315 ps | 275.6 ps, 49.5 ps, trunk 245.4 ps at SS (the split was 270 and 45 ps before its revision on `final-tile-11`, which `flat-7` missed by 5.8 and 4.5 ps) | `flat-8` |
-| tile port budget record | every port within budget | every early edge met at FF; late at SS every input within budget but `fib_k_dim`, 453.2 ps against 450 (517.6 ps in `flat-6`, 521.2 ps in `flat-7`); `res_data` 233.3 ps against 250; open | `flat-8` |
-| scan shift, every chain | all pass | tile 4 of 4 on `final-tile-11` (`shift-11`, with both failing cases failing); engine 36 of 36 (65,939 scan flops) on `final-engine-16` | `shift-11`, project check on `final-engine-16` |
-| four-state simulation, final netlists | no control output unknown after reset | pass | project check on `final-engine-16` (`final-tile-11`) |
-| hand-off views | Liberty arcs and LEF pins as the layout | 30 views; the engine Liberty's arcs equal flat timing within 1.0 ps at SS and FF, 614 LEF pins at their places; both failing cases fail | `make handoff RUN_NAME=final-engine-13`, `make -k check-handoff` |
-| hand-off constraints | the same port figures in any timing session as the flow's reading | the tile's six files (two modes, three corners) equal the flow's reading within 0.01 ps on its final database (1,419 figures in `func`, 1,407 in `shift`), and the engine's six on `final-engine-18`'s (2,297 in `func`, 2,051 in `shift`); the four files that earlier hand-offs copied fail | `check-sdc` on `final-tile-12` and `final-engine-18` |
+| engine outline | 2:1, channels at most 12 um | 687.6 x 343.8 um (236,384 um2), channels 11.72 um, band 37.26 um | `final-engine-20` sign-off |
+| engine routing | no overflow, no DRC | 0 overflow, 0 router markers; routing, DRC and LVS pass | `final-engine-20` sign-off |
+| engine setup and hold, both modes | no violation | +9.4 ps at SS, +5.4 ps at FF (after the SLVT swap of 31 cells and the hold stage's 3 delay cells; -1.6 ps and -8.8 ps before them) | `final-engine-20` sign-off |
+| engine slew and load limits | no violation | 6 pins over 0.32 ns at every corner, worst 0.520 ns at SS, the inputs of ECO repeaters at the far end of long nets (`k_dim[14]`: 476.7 um for pins 153.6 um apart), open; no load over its limit | `final-engine-20` sign-off |
+| engine clock, port register skew | at most 50 ps, slew 60 ps | 42.5 ps at SS, 37.5 ps at TT, 35.0 ps at FF (the registered `tready`), slew 38.6 ps at most | `final-engine-20` sign-off |
+| engine RTL against the final netlist | equal | pass | `final-engine-20` sign-off |
+| engine static IR drop | at most 2.25% | 2.213% VDD, 2.242% VSS at 605.2 mW | `final-engine-20` sign-off |
+| drop over both levels | at most 3% a rail | 0.561% + 2.213% = 2.774% VDD, 0.514% + 2.242% = 2.756% VSS | `final-tile-11`, `final-engine-20` sign-offs |
+| engine gate-level runs | all pass | pass | `final-engine-20` sign-off |
+| SLVT share, engine | at most 28% of cells | 5.2% of 22,831 cells, 3,787 flops on the four top chains | `final-engine-20` floorplan check |
+| flat timing, both modes and corners | no violation | setup and hold met in both modes at both corners (func setup +9.4 ps and hold +10.9 ps at SS, +243.1 and +4.7 ps at FF); slew over the limit on 25 pins at SS and 8 at FF: the engine's 6 and 19 tile hold cells right behind tile inputs (worst 367.5 ps at `g_tile[7].u_tile/hold5200/A`, behind `fib_data[19]`); against the neighbours' registers setup -67.1 ps at SS (`s_axis_fiber_tdest[1]` to the registered `tready`; -42.8 ps in `flat-8`), hold +46.6 ps at SS and +18.1 ps at FF; open | `flat-9` |
+| clock latency, engine pin to any sink | at most 595 ps | 521.7 ps | `flat-9` |
+| clock skew over both levels | at most 100 ps | 64.6 ps at SS, 68.6 ps at FF | `flat-9` |
+| eight tile clock pins | within 15 ps | 11.9 ps at SS, 10.6 ps at FF | `flat-9` |
+| clock inside a tile, the specification's split | 280 ps from the tile pin, 50 ps of skew; trunk 315 ps | 275.7 ps, 49.5 ps, trunk 243.1 ps at SS | `flat-9` |
+| tile port budget record | every port within budget | every early edge met at FF; late at SS every input within budget but `fib_k_dim`, 453.9 ps against 450 (453.2 ps in `flat-8`); `res_data` 234.0 ps against 250; open | `flat-9` |
+| scan shift, every chain | all pass | tile 4 of 4 on `final-tile-11` (`shift-11`, with both failing cases failing); engine 36 of 36 (65,963 scan flops) on `final-engine-20` | `shift-11`, project check on `final-engine-20` |
+| four-state simulation, final netlists | no control output unknown after reset | pass | project check on `final-engine-20` (`final-tile-11`) |
+| hand-off views | Liberty arcs and LEF pins as the layout | 40 views; the engine Liberty's arcs equal flat timing within 0.0 ps at SS and FF, 614 LEF pins at their places; both failing cases fail | `make handoff RUN_NAME=final-engine-20`, `make -k check-handoff` |
+| hand-off constraints | the same port figures in any timing session as the flow's reading | the tile's six files (two modes, three corners) equal the flow's reading within 0.01 ps on its final database (1,419 figures in `func`, 1,407 in `shift`), and the engine's six on `final-engine-20`'s (2,297 in `func`, 2,054 in `shift`); the four files that earlier hand-offs copied fail | `check-sdc` on `final-tile-12` and `final-engine-20` |
 | register port across `rst_n` | a transaction not answered by R0 completed after the reset against the reset register file | 189 of 189 cases on HEAD's RTL, 165 of 189 before the mend | `make reset-sweep` |
 | `STATUS` over a short load | each tile's open-load bit rises once and falls once, five cycles after the last beat leaves | 8 of 8 sweeps on HEAD's RTL, 2 of 8 before the mend | `make status-sweep` |
 
@@ -98,20 +81,20 @@ and its cases, the full-size RTL of both levels, the engine testbench,
 mutants and coverage, constraints by mode, the flow of both levels with
 floorplans, power grids, scan chains, clock trees, an ECO stage after
 detailed routing and an in-place SLVT swap stage at both levels, the tile
-routed to GDS and signed off (`final-tile-11`, SIGNOFF PASS), the engine
-routed to GDS with every sign-off check but `electrical` passing
-(`final-engine-16`, SIGNOFF OPEN in 27 checks), flat setup and hold in both
-modes at both corners and the clock report over both levels (`flat-8`),
-and the scripts for flat timing, the clock report, the port budget
-records, the drop split by layer and the hand-off views with their checks.
-`make signoff` chains all of it.
+routed to GDS and signed off (`final-tile-11`, SIGNOFF PASS), the engine on
+HEAD's RTL routed to GDS with every sign-off check but `electrical` passing
+(`final-engine-20`, SIGNOFF OPEN in 28 checks), flat setup and hold in both modes at both corners and
+the clock report over both levels (`flat-9`), and the scripts
+for flat timing, the clock report, the port budget records, the drop split
+by layer and the hand-off views with their checks. `make signoff` chains
+all of it.
 
 Closed since `final-engine-16`:
 
 - a register access in flight at `rst_n`: a transaction whose response is
   not presented by R0 is now performed after the reset against the reset
   register file (`make reset-sweep` in `make ci`: 189 of 189 cases pass,
-  165 on the RTL before the mend). HEAD's register file (c7f9234) holds the
+  165 on the RTL before the mend). HEAD's register file holds the
   accesses off through its registered ready level and the AXI4-Lite
   interface takes an acknowledgement only while the register file is ready;
 - hand-off constraints that mean the same in any timing session: each
@@ -120,26 +103,34 @@ Closed since `final-engine-16`:
   in a session without sign-off's helper and compares every port with the
   flow's reading; the four files that earlier hand-offs copied unchanged
   fail it;
-- flow stages for the last misses of the routed engine: a hold stage
-  (`make eco-hold-engine`: delay cells off a failing setup path, then
-  before the own load pins of each hold path, where setup keeps 5 ps), the
-  SLVT swap in rounds, and, in the route stage's ECO, guides over the pins'
-  box for a net whose incremental global route runs over 3 times its pins'
-  half perimeter plus 20 um (`make net-detours-engine` lists routed nets
-  over that measure, and fails on `final-engine-17`'s 21 nets);
-- the engine's port register skew at every corner: the fiber input
-  registers' clock gate is fed from the trunk's west column tap through
-  delay buffers, where its clock had run 340 um of mostly wire from the
-  register tree, and the input registers take no extra step of lateness
-  (`final-engine-19`: 42.4, 37.7 and 35.3 ps at SS, TT and FF against 50;
-  `final-engine-18`: 46.4, 58.0 and 67.0 ps);
-- `levels`: the tile's whole sign-off made again on c2aa13d's checkout
-  (SIGNOFF PASS, the figures of `final-tile-11`);
 - the open-load bit of `STATUS` holds the distributor's open flag three
   cycles longer, so that it no longer falls for three cycles inside a load
   whose last beat leaves within three cycles of its first (`make
-  status-sweep` in `make ci`: 8 of 8 sweeps pass, 6 fail on the RTL before
-  the mend). The engine has not been laid out on this RTL yet;
+  status-sweep` in `make ci`: 8 of 8 sweeps pass, 2 on the RTL before the
+  mend);
+- the engine laid out on HEAD's RTL (`final-engine-20`) and signed off up
+  to the pending `electrical` row: setup +9.4 ps, hold +5.4 ps, port
+  register skew 42.5, 37.5 and 35.0 ps at SS, TT and FF, `levels` passing
+  on the tile's sign-off made again on c2aa13d's checkout;
+- flow stages for the last misses of the routed engine: in the route
+  stage's ECO, guides over the pins' box for a net whose incremental global
+  route runs over 3 times its pins' half perimeter plus 20 um (129 nets on
+  `final-engine-20`; `make net-detours-engine` lists routed nets over that
+  measure, and fails on `final-engine-17`'s 21 nets); the detour stage
+  (`make eco-detours-engine`), which routes such nets again over their
+  pins' box after the route stage; the SLVT swap in rounds, on the data
+  path of each failing path and on the drivers of pins over the slew
+  limit, tile inputs included; and the hold stage (`make
+  eco-hold-engine`: delay cells off a failing setup path, then before the
+  load pins of each hold path nearest its endpoint, where setup keeps
+  5 ps). These stages read a path's data path from the endpoint back to the
+  launching register or port (flow/common/eco_paths.tcl), and take the
+  clock tree's non-default rules off the routed clock nets before they
+  route, which the router otherwise read as hundreds of spacing markers
+  that it could not clear;
+- the engine's port register skew at every corner: the fiber input
+  registers' clock gate is fed from the trunk's west column tap through
+  delay buffers, and the input registers take no extra step of lateness;
 - four corrections of the interface and the specification: a tile's loads
   against its result banks, the fiber memory timing of a cutting beat, the
   tile's `sts_loading` and `sts_result_held` timing at its ports, and the
@@ -150,44 +141,28 @@ Closed since `final-engine-16`:
 
 Open, each with its figure in signoff/pending where sign-off judges it:
 
-- the engine signed off on HEAD's RTL. `final-engine-19` (c2aa13d) passes
-  `clocks` and `levels`, but its sign-off timing reads setup -300.3 ps on
-  11 endpoints, hold -0.4 ps at FF and 23 slew pins: the route stage's
-  detailed routing laid ten nets of the band's middle 502 to 727 um for
-  pins 72 to 127 um apart, under the guard's measure of seven times. The
-  detour stage (`make eco-detours-engine`, in `make final-engine` before
-  the finish) routes the nets over three times that measure again over
-  their pins' box; on `final-engine-19` its routing was stopped after 21
-  passes for lack of time, standing at 737 to 775 markers on the
-  collector's gated clock nets against the rails (as in
-  `final-engine-18`'s hold stage), so its result is unknown, and the SLVT
-  swap, the hold stage, the whole `signoff run` and the project's checks
-  have not run on this layout. The route stage's box guides
-  (23 nets on `final-engine-19`) routed without detour;
-- flat timing on `final-engine-18` and `final-tile-12` (`make signoff`'s
-  project checks, after the engine's sign-off): setup -11.4 ps at SS on one
-  endpoint, slew over the limit on 40 pins, setup against the neighbours'
-  registers -77.7 ps; the clock report over both levels passes (latency
-  535.1 ps, skew 74.3 ps at SS). The keep input of the setup miss carried
-  four hold cells for its register's one-step lateness, which
-  `final-engine-19` drops; flat timing has not run on `final-engine-19`.
-  The table's flat rows stay `flat-8`'s;
-
-- the engine's slew (`final-engine-16`): 6 pins over 0.32 ns, worst
-  0.536 ns, at the ends of six scan output nets that the router took 213 to
-  281 um round a lower tile on M2 and M3, where the ECO had placed its
-  repeaters on a 150 um estimate. The slew ECO stage (`make
-  eco-slew-engine`) puts repeaters along the routed wires; its detailed
-  routing did not converge (619, then 539 violations) and was stopped, so
-  `make final-engine` leaves it out;
-- flat timing (`flat-8`): slew over the limit on 31 pins at SS (the
-  engine's 6 and 25 tile hold cells right behind tile input pins of the
-  west tiles, since the tile was signed off with a driving cell on its
-  inputs), and setup against the neighbours' registers -42.8 ps on a fiber
-  keep input, since the port registers' mean clock arrival lies 108 ps
-  before the neighbours' 595 ps;
-- the tile input budgets: `fib_k_dim` 3.2 ps late at SS (`flat-8`; 67.6 ps
-  in `flat-6`), after three attempts;
+- the engine's slew (`final-engine-20`): 6 pins over 0.32 ns at every
+  corner, worst 0.520 ns, the inputs of ECO repeaters at the far end of
+  long nets (`k_dim[14]`: 476.7 um for pins 153.6 um apart; five nets of
+  206 to 266 um), whose spans the route stage's ECO sets on Steiner
+  estimates. The slew ECO stage (`make eco-slew-engine`) puts repeaters
+  along the routed wires; its detailed routing did not converge on
+  `final-engine-16` (619, then 539 markers) and was stopped, so `make
+  final-engine` leaves it out. It now takes the clock tree's non-default
+  rules off first, as the hold stage does, and has not run since;
+- flat timing (`flat-9`): slew over the limit on 25 pins at SS (the
+  engine's 6 and 19 tile hold cells right behind tile inputs, worst
+  367.5 ps, since the tile was signed off with a driving cell on its inputs
+  and sign-off does not judge the engine's slew at the tile's pins; the
+  SLVT swap takes the drivers of such pins, and 19 stayed over the limit),
+  and setup against the neighbours' registers -67.1 ps on
+  `s_axis_fiber_tdest[1]` to the registered `tready` (-56.5 ps on a keep
+  input), since the port registers capture before the neighbours' 595 ps
+  (the registered `tready` at 521.7 ps, the keep check's register at
+  436.9 ps behind three hold cells of 265 ps); `flat-8` read 31 pins and
+  -42.8 ps;
+- the tile input budgets: `fib_k_dim` 3.9 ps late at SS (`flat-9`; 3.2 ps
+  in `flat-8`, 67.6 ps in `flat-6`), after three attempts;
 - release 1.0, which needs nothing open;
 - the status sweep's limits: since the interface does not fix the edge at
   which a read samples its register, an open-load fall one edge late on
