@@ -38,8 +38,8 @@ west edge (a pitch of about 0.126 um) and 135 on the east edge (about
 northwards on the west and east edges and eastwards on the south edge. In
 the register port the single-bit pins lie among the bits of the buses, so
 their ranges overlap. Positions are pin centres in the engine's placed
-database (run ``final-engine-9``, the same as in ``final-engine-7``), against
-which ``check-lef-pins`` holds the LEF abstract (see `Views`_).
+database (run ``final-engine-20``), against which ``check-lef-pins`` holds
+the LEF abstract (see `Views`_).
 
 .. csv-table::
    :header: Pin, Bits, Dir, Side, Layer, Position (um)
@@ -120,8 +120,8 @@ both pins with the same 100 MHz waveform.
 The requirement allows at most 595 ps at SS from the ``clk`` pin to every
 flop and SRAM clock pin, and 100 ps of skew over the sinks of both levels,
 ``s_axil_aclk`` included. The figures below come from flat timing of both
-levels with sign-off's extracted parasitics, run ``flat-6`` (the layouts of
-``final-engine-13`` and ``final-tile-10``). A latency is taken midway
+levels with sign-off's extracted parasitics, run ``flat-9`` (the layouts of
+``final-engine-20`` and ``final-tile-12``). A latency is taken midway
 between early and late arrival, from the clock's own pin. The SRAM clock
 pins among the sinks load the tree with the capacitance of the SRAMs'
 typical-only views at every corner.
@@ -133,25 +133,32 @@ typical-only views at every corner.
      - SS
      - FF
    * - Earliest and latest sink of both levels, and their spread
-     - 458.4 to 530.6 ps, 72.2 ps
-     - 272.3 to 353.0 ps, 80.6 ps
+     - 457.1 to 521.7 ps, 64.6 ps
+     - 277.2 to 345.8 ps, 68.6 ps
    * - The eight tile clock pins, earliest to latest
-     - 236.9 to 242.5 ps
-     - 169.1 to 175.2 ps
+     - 231.2 to 243.1 ps
+     - 159.5 to 170.0 ps
    * - Mean of the top's ``clk`` registers
-     - 483.0 ps
-     - 307.6 ps
+     - 479.0 ps
+     - 298.7 ps
    * - Mean of the ``s_axil_aclk`` registers
-     - 486.6 ps
-     - 277.4 ps
+     - 507.0 ps
+     - 287.7 ps
    * - Neighbours' registers, in the integration constraints
      - 595 ps
-     - 378.9 ps (595 ps x 307.6 / 483.0)
+     - 371.0 ps (595 ps x 298.8 / 479.2)
+
+The integration constraints take the two means of the top's ``clk``
+registers from the hand-off's own sessions on the engine's final database
+with the tile's views and sign-off's parasitics (479.2 ps at SS and
+298.8 ps at FF for ``final-engine-20``), within 0.2 ps of the flat figures
+above.
 
 Every figure of the requirement's clock section is met on these layouts:
-the latest sink at 530.6 ps, the spread of both levels 72.2 ps at SS, the
-tile clock pins within 5.6 ps of each other, the trunk at most 242.5 ps and
-each tile's own tree at most 262.7 ps with 41.1 ps of skew inside a tile.
+the latest sink at 521.7 ps, the spread of both levels 64.6 ps at SS and
+68.6 ps at FF, the tile clock pins within 11.9 ps of each other, the trunk
+at most 243.1 ps and each tile's own tree at most 275.7 ps with 49.5 ps of
+skew inside a tile.
 
 The neighbours clock their registers 595 ps after the clock pin at SS, the
 requirement's insertion delay, so the core delivers each edge to the
@@ -165,7 +172,7 @@ and no integration constraints are written for it.
 Every sink must lie within 595 ps. The top's registers are balanced to
 524 ps and the output port registers to 548 ps at SS on the estimate of the tree
 (Specification, Clock tree); routed, the top's ``clk`` registers average
-483.0 ps, 112 ps before the neighbours' registers. Input setup and output
+479.0 ps, 116 ps before the neighbours' registers. Input setup and output
 hold are therefore the close checks at the boundary (see `Port timing`_).
 
 Resets
@@ -261,9 +268,10 @@ In ``shift`` both clocks have a period of 10 ns and every port has 4,000 ps
 as its maximum and 0 as its minimum delay.
 
 Flat timing of both levels against the neighbours' registers (run
-``flat-6``, the layouts of ``final-engine-13`` and ``final-tile-10``, every
-port delay repeated against a virtual clock at the neighbours' latency)
-reads:
+``flat-9``, the layouts of ``final-engine-20`` and ``final-tile-12``, every
+port delay repeated against a virtual clock at the neighbours' latency:
+595 ps at SS, and 371.0 ps at FF, 595 ps scaled by the run's own means of
+the top's ``clk`` registers, 298.7 ps over 479.0 ps) reads:
 
 .. list-table::
    :header-rows: 1
@@ -273,25 +281,24 @@ reads:
      - Hold at SS
      - Hold at FF
    * - From the neighbours into the engine
-     - -81.3 ps (``s_axis_fiber_tdest[0]`` to the registered ``tready``),
-       -66.0 ps (``m_axis_result_tready`` into the collector)
-     - +173.2 ps (``s_axil_wdata[16]``)
-     - +100.6 ps (``s_axis_fiber_tdata[76]``)
+     - -67.1 ps (``s_axis_fiber_tdest[1]`` to the registered ``tready``),
+       -56.5 ps (``s_axis_fiber_tkeep[6]`` to the keep check's register)
+     - +142.4 ps (``scan_in[35]``)
+     - +104.7 ps (``s_axis_fiber_tdest[0]``)
    * - From the engine to the neighbours
-     - +164.0 ps (``s_axis_fiber_tready``)
-     - -30.4 ps (``scan_out[35]``); functional outputs met
-     - -60.8 ps (``scan_out[35]``); functional outputs met, worst +21.3 ps
-       (``m_axis_result_tdata[63]``)
+     - +161.6 ps (``m_axis_result_tid[1]``)
+     - +46.6 ps (``scan_out[0]``)
+     - +18.1 ps (``m_axis_result_tdata[11]``)
 
-The route stage's ECO holds every functional output at the neighbours'
-registers at FF (Specification, Timing plan), which closed the output hold
-of ``flat-5`` (-56.4 ps at SS and -77.8 ps at FF on ``s_axil_rdata``). It
-left out the scan outputs, whose hold is timed in ``func`` too, so
-``scan_out[35]`` still misses. The input setup misses stand open: the
-engine's constraints give ``tready`` 450 ps and 400 ps from the engine's
-own reference, which lies 112 ps before the neighbours' registers, and the
-registered ``s_axis_fiber_tready`` has about twelve levels from ``tdest``
-and ``tuser``. Both are listed as open in the README.
+The route stage's ECO holds every output in ``func``, the scan outputs
+included, at the neighbours' registers at FF (Specification, Timing plan),
+and output hold is met at both corners. Input setup at SS misses on the
+fiber input stream: the engine's constraints count its 450 ps from the
+engine's own reference, which lies 116 ps before the neighbours'
+registers, while the registered ``tready`` captures at 521.7 ps and the
+keep check's register at 436.9 ps, behind three hold cells of 265 ps. At
+FF every input path from the neighbours meets setup, with +209.7 ps at
+worst. The miss is listed as open in the README.
 
 Power
 -----
@@ -341,20 +348,20 @@ section is therefore an estimate.
      - 74.7
      - 107
    * - Top logic
-     - 7.0
-     - 10
+     - 7.9
+     - 11
    * - Engine, eight tiles and the top
-     - 604.5
-     - 864
+     - 605.2
+     - 865
    * - One feed point
      -
      - 8.8
 
-The tile's figures come from the sign-off of ``final-tile-10`` (74.6 mW,
-within 0.1 mW of the 74.7 mW in the table). The engine's total and the top
-logic's come from the sign-offs of ``final-engine-7`` and
-``final-engine-12``, which drew 604.5 and 604.7 mW. The engine's sign-off
-counts each tile at the power of the tile's own run.
+The tile's figures come from the sign-off of ``final-tile-12`` (74.67 mW)
+and the engine's total from the sign-off of ``final-engine-20``
+(605.2 mW). The engine's sign-off counts each tile at the power of the
+tile's own run (597.4 mW for the eight), and the top logic's figure is the
+rest.
 
 The requirement allows a static drop of 3% of the supply on each rail. The
 drops of the two levels add, so the limit is shared, with 2.25% for the
@@ -373,24 +380,23 @@ tile's M6 supply pins.
      - ``VSS`` (estimate)
    * - Engine grid, feed points to landings and the top's cells
      - 2.25%
-     - 2.211%
-     - 2.239%
+     - 2.213%
+     - 2.242%
    * - Tile, landings to cells
      - 0.75%
      - 0.561%
      - 0.514%
    * - Sum
      - 3%
-     - 2.772%
-     - 2.753%
+     - 2.774%
+     - 2.756%
 
-The figures come from the sign-offs of ``final-engine-13`` and
-``final-tile-10``. Both levels meet their shares and the sum stays under 3%
-on each rail. Inside the tile, a pair of M5 straps over the last 0.5 um of
-every row that ends beside a macro or at the core edge took the tile's
-worst drop from 0.791% (``final-tile-8``, a clock buffer at a row end) to
-0.561%, now at a fence memory. The engine's M7 straps are 0.62 um wide,
-the kit's widest M7 being 0.64 um.
+The figures come from the sign-offs of ``final-engine-20`` and
+``final-tile-12``. Both levels meet their shares and the sum stays under 3%
+on each rail. Inside the tile, a pair of M5 straps runs over the last
+0.5 um of every row that ends beside a macro or at the core edge, and the
+tile's worst drop lies at a fence memory on each rail. The engine's M7
+straps are 0.62 um wide, the kit's widest M7 being 0.64 um.
 
 Scan
 ----
@@ -399,8 +405,9 @@ Every flop is a scan flop on one of 36 chains, and every clock gate takes
 ``scan_en`` as its test enable. ``scan_en`` high shifts the chains. No chain
 mixes clocks, and chain 35 runs on ``s_axil_aclk``, so the tester drives
 both clock pins with one waveform in ``shift``. Each flop passes its
-inverted output to the next one's scan input, and every chain has an odd
-number of flops, so every chain inverts.
+inverted output to the next one's scan input, so a chain with an odd number
+of flops inverts: chains 0 to 31 and 35 invert, and chains 32, 33 and 34,
+with an even number, do not.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +425,7 @@ number of flops, so every chain inverts.
    * - 32, 33, 34
      - The top's own
      - ``clk``
-     - 1,215
+     - 1,226
      - 32 in the first channel, 33 beside ``rst_n``, 34 in the third
        channel
    * - 35
@@ -429,13 +436,13 @@ number of flops, so every chain inverts.
 
 The chains of tiles 0 and 4 leave at the west end of the south edge, those
 of tiles 1 and 5 in the first channel, those of tiles 2 and 6 in the third
-channel and those of tiles 3 and 7 at the east end. The chains hold 65,939
+channel and those of tiles 3 and 7 at the east end. The chains hold 65,963
 scan flops and shift at 100 MHz. Neither mode times a change of
 ``scan_en``, since each holds it constant, so the tester changes it only
 while both clocks are stopped. The scan shift simulation of the final
-netlists (run ``shift-10``, the netlists of ``final-tile-10`` and
-``final-engine-13``, 2,007 shift cycles in Icarus) passed every chain,
-4 of 4 in the tile and 36 of 36 in the engine.
+netlists (``make scan-shift-tile scan-shift-engine`` on the netlists of
+``final-tile-12`` and ``final-engine-20``, 2,007 shift cycles in Icarus)
+passed every chain, 4 of 4 in the tile and 36 of 36 in the engine.
 
 Views
 -----
@@ -443,13 +450,12 @@ Views
 ``make handoff RUN_NAME=name`` writes the views into build/handoff from
 the final databases of both levels and the extracted parasitics of their
 sign-off runs. The last hand-off run, ``make handoff
-RUN_NAME=final-engine-13``, wrote them from the tile of ``final-tile-10``
-and the engine of ``final-engine-13`` at 7067ecc (its manifest names the
-commit, with runs/signoff.csv changed by the sign-off's record). Neither
-level is signed off: the tile's sign-off gives SIGNOFF OPEN on one clock
-pin's slew, and the engine's on one setup endpoint, one slew pin and the
-tile's open run (`Clocks`_, `Port timing`_ and the README list them). The
-views are not released.
+RUN_NAME=final-engine-20``, wrote them from the tile of ``final-tile-12``
+and the engine of ``final-engine-20`` at 0d3bfe3 (its manifest names the
+commit). The tile's sign-off gives SIGNOFF PASS. The engine's gives
+SIGNOFF OPEN: its ``electrical`` check finds six pins over the slew limit,
+the inputs of repeaters at the far end of long nets, which the README
+lists as open. The views are not released.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +504,7 @@ views are not released.
    * - Budget records
      - budget/port_budget_*.csv, budget/clocks_*.rpt
      - The tile port budget records and the clock reports of the flat runs
-       in runs/flat/: the clock reports and the final record of ``flat-6``,
+       in runs/flat/: the clock reports and the final record of ``flat-9``,
        and the first and revised records of ``flat-1`` and ``flat-2``
    * - Manifest
      - manifest.txt
@@ -535,10 +541,11 @@ side and layer and to within 0.001 um of its place in the placed database,
 the LEF's size to the die, and the supply pins to M9. Each has a case that
 must fail, in which ``check-liberty-arcs-fails`` holds the FF view to the
 SS flat figures and ``check-lef-pins-fails`` moves ``clk`` by 2 um. On the
-views of ``final-engine-13``, ``check-liberty-arcs-slow`` passed (612
+views of ``final-engine-20``, ``check-liberty-arcs-slow`` passed (612
 ports, 2,348 flat figures, the 4 arcs of the clock tree's path not
-compared), as did ``check-liberty-arcs-fast``, and ``check-lef-pins`` held all 614
-signal pins (296 west, 135 east, 183 south) and the supply pins to the placed
+compared, 0.0 ps the largest difference on an arc), as did
+``check-liberty-arcs-fast``, and ``check-lef-pins`` held all 614 signal
+pins (296 west, 135 east, 183 south) and the supply pins to the placed
 database. Both failing cases failed, as they must.
 
 ``check-sdc`` reads each hand-off SDC in an OpenROAD session of its own,
@@ -549,16 +556,12 @@ the worst slack through each port, every port held by case analysis and
 the level's worst setup and hold slack must equal those of the flow's own
 constraints read as sign-off reads them, within 0.01 ps.
 ``check-sdc-fails`` runs it on the four files of constraints/, which were
-copied unchanged by earlier hand-offs, at SS, and each must fail.
-So far it has been run on the tile's final database (``final-tile-12``)
-with sign-off's extraction, where all six files passed, with 1,419 figures each in
-``func`` and 1,407 in ``shift``. ``check-sdc-fails-spgemm_tile_func`` and
-``check-sdc-fails-spgemm_tile_shift`` failed, since reading stopped at the
-``source`` command and no port delay was read. The engine's files have
-been written and checked only on its database after the clock tree, with
-parasitics estimated from placement, where all six files passed and both
-engine cases of ``check-sdc-fails`` failed.
-They have not been checked on the engine's final database.
+copied unchanged by earlier hand-offs, at SS, and each must fail. On the
+final databases of ``final-tile-12`` and ``final-engine-20`` with
+sign-off's extraction all twelve files passed, with 2,297 figures each in
+``func`` and 2,054 in ``shift`` for the engine and 1,419 and 1,407 for the
+tile. All four cases of ``check-sdc-fails`` failed, since reading stopped
+at the ``source`` command and no port delay was read.
 
 The Liberty view has these limits:
 
@@ -566,13 +569,16 @@ The Liberty view has these limits:
   output, so the view has no earliest output change. Hold at the
   neighbours on the view is therefore optimistic by the difference between
   each output's latest and earliest change, which ``check-liberty-arcs``
-  reports for each group of ports (its early column) and which has not been
-  measured yet. Hold at the engine's outputs must be timed on the netlists
-  and SPEF with the integration constraints.
-- The engine's view was first written through the tile's Liberty, whose
-  scalar checks made the ``scan_in`` hold arcs read up to 120.7 ps above
-  flat timing at SS on ``final-engine-12``; written flat on both levels'
-  netlists, its arcs agree with flat timing.
+  reports for each group of ports (its early column). On the views of
+  ``final-engine-20`` the flat design's earliest change comes up to
+  100.3 ps before the view's clock-to-output at SS on the ``s_axil``
+  outputs and 22.6 to 36.0 ps before it on the other groups, and up to
+  46.3 ps and 11.8 to 21.5 ps at FF. Hold at the engine's outputs must be
+  timed on the netlists and SPEF with the integration constraints.
+- The engine's view is written flat on both levels' netlists, not through
+  the tile's Liberty, whose scalar checks put the ``scan_in`` hold arcs up
+  to 120.7 ps above flat timing at SS (``final-engine-12``); written flat,
+  its arcs agree with flat timing.
 - The Liberty covers ``func`` only. ``shift`` is timed on the netlists
   with the ``shift`` hand-off constraints.
 
