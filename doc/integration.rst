@@ -569,12 +569,12 @@ The Liberty view has these limits:
   output, so the view has no earliest output change. Hold at the
   neighbours on the view is therefore optimistic by the difference between
   each output's latest and earliest change, which ``check-liberty-arcs``
-  reports for each group of ports (its early column). On the views of
-  ``final-engine-20`` the flat design's earliest change comes up to
-  100.3 ps before the view's clock-to-output at SS on the ``s_axil``
-  outputs and 22.6 to 36.0 ps before it on the other groups, and up to
-  46.3 ps and 11.8 to 21.5 ps at FF. Hold at the engine's outputs must be
-  timed on the netlists and SPEF with the integration constraints.
+  reports for each group of ports (its early column, the largest over the
+  group's outputs). On the views of ``final-engine-20`` it reads 100.3 ps
+  at SS for the ``s_axil`` outputs and 22.6 to 36.0 ps for each other
+  group, and 46.3 ps and 11.8 to 21.5 ps at FF. Hold at the engine's
+  outputs must be timed on the netlists and SPEF with the integration
+  constraints.
 - The engine's view is written flat on both levels' netlists, not through
   the tile's Liberty, whose scalar checks put the ``scan_in`` hold arcs up
   to 120.7 ps above flat timing at SS (``final-engine-12``); written flat,
