@@ -189,8 +189,12 @@ route-engine: grt-engine
 ENGINE_VT_STAMP = $(ENGINE_RESULTS)/5_2_route_vt.stamp
 ENGINE_VT_SIGNOFF = $(ENGINE_WORK)/vt-signoff/spgemm_engine
 # After the hold stage has routed its cells, sign-off's timing of the
-# finished engine again, and the swap again on it.
+# finished engine again, the swap again on it, and the slew stage
+# (eco-slew-engine) on the slew pins that the swap leaves; where the slew
+# stage changed the engine, sign-off's timing once more and the hold stage
+# on it.
 ENGINE_HOLD_SIGNOFF = $(ENGINE_WORK)/vt-signoff-hold/spgemm_engine
+ENGINE_SLEW_SIGNOFF = $(ENGINE_WORK)/vt-signoff-slew/spgemm_engine
 
 final-engine: route-engine
 	@if [ $(ENGINE_RESULTS)/6_final.gds -nt $(ENGINE_RESULTS)/5_route.odb ]; then echo "engine GDS up to date"; \
@@ -205,7 +209,14 @@ final-engine: route-engine
 	    signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_HOLD_SIGNOFF); \
 	    test -f $(ENGINE_HOLD_SIGNOFF)/timing/func/SS/max_slew.rpt && \
 	    $(MAKE) --no-print-directory eco-vt-engine SIGNOFF_ENGINE_OUT=$(ENGINE_HOLD_SIGNOFF) && \
-	    if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi; \
+	    if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi && \
+	    $(MAKE) --no-print-directory eco-slew-engine SIGNOFF_ENGINE_OUT=$(ENGINE_HOLD_SIGNOFF) && \
+	    if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish && \
+	      { signoff run signoff/spgemm_engine.toml --only slack,electrical -j $(ENGINE_CORES) --out $(ENGINE_SLEW_SIGNOFF); \
+	      test -f $(ENGINE_SLEW_SIGNOFF)/timing/func/SS/hold.rpt; } && \
+	      $(MAKE) --no-print-directory eco-hold-engine SIGNOFF_ENGINE_OUT=$(ENGINE_SLEW_SIGNOFF) && \
+	      if [ $(ENGINE_RESULTS)/5_2_route.odb -nt $(ENGINE_RESULTS)/6_final.gds ]; then $(ENGINE) route && $(ENGINE) finish; fi; \
+	    fi; \
 	  fi && touch $(ENGINE_VT_STAMP); fi
 
 # Routed nets that run over DETOUR_REROUTE_RATIO times their pins' half
@@ -245,10 +256,10 @@ eco-hold-engine:
 	  SPGEMM_ECO_SIGNOFF=$(abspath $(SIGNOFF_ENGINE_OUT))
 
 # The slew misses that the swap leaves, by repeaters along the routed wires
-# (flow/engine/eco_slew.tcl), from the same sign-off reports. make
-# final-engine does not run it: on final-engine-16 the detailed router, which
-# lays the split nets again, read 619 violations after its first pass and
-# 539 after its second (12 threads, about 10 minutes a pass), and was stopped.
+# (flow/engine/eco_slew.tcl), from the same sign-off reports; make
+# final-engine runs it after the hold stage's swap. Its detailed routing
+# runs with the clock tree's non-default rules taken off the routed clock
+# nets (flow/common/eco_guides.tcl), as the hold stage's does.
 .PHONY: eco-slew-engine
 eco-slew-engine:
 	$(ENGINE) run RUN_SCRIPT=$(abspath flow/engine/eco_slew.tcl) RUN_LOG_NAME_STEM=5_2_route_slew \
