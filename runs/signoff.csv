@@ -2,19 +2,19 @@ name,figure,value
 spgemm_engine,bench_input_beats_per_kcycle,1000
 spgemm_engine,bench_intersection_width,3
 spgemm_engine,bench_products_per_kcycle,21416
-spgemm_engine,cell_area_um2,3424.97
+spgemm_engine,cell_area_um2,3427.16
 spgemm_engine,core_area_um2,234106
 spgemm_engine,die_area_um2,236385
 spgemm_engine,excepted_endpoints,72
 spgemm_engine,exceptions,4
-spgemm_engine,hold_slack_ns,0.005403
+spgemm_engine,hold_slack_ns,0.005408
 spgemm_engine,lane_efficiency_permille,892.333
 spgemm_engine,period_ns,1
-spgemm_engine,power_mw,605.221
-spgemm_engine,setup_slack_ns,0.009394
+spgemm_engine,power_mw,605.222
+spgemm_engine,setup_slack_ns,0.009343
 spgemm_engine,synth_cells,15804
 spgemm_engine,timed_endpoints,20494
-spgemm_engine,wire_length_um,585648
+spgemm_engine,wire_length_um,585670
 spgemm_tile,bench_input_beats_per_kcycle,1000
 spgemm_tile,bench_intersection_width,3
 spgemm_tile,bench_products_per_kcycle,21416

@@ -1,5 +1,5 @@
 mode,corner,port,direction,width,late_budget_ps,late_worst_ps,late_margin_ps,late_worst_at,early_budget_ps,early_worst_ps,early_margin_ps,early_worst_at
-func,fast,fib_close,input,1,540.0,237.0,303.0,g_tile[4].u_tile/fib_close,0.0,65.8,65.8,g_tile[6].u_tile/fib_close
+func,fast,fib_close,input,1,540.0,236.5,303.5,g_tile[4].u_tile/fib_close,0.0,65.8,65.8,g_tile[6].u_tile/fib_close
 func,fast,fib_cols,input,5,450.0,231.0,219.0,g_tile[4].u_tile/fib_cols[1],0.0,37.1,37.1,g_tile[2].u_tile/fib_cols[0]
 func,fast,fib_data,input,256,700.0,394.0,306.0,g_tile[3].u_tile/fib_data[239],0.0,22.2,22.2,g_tile[1].u_tile/fib_data[170]
 func,fast,fib_end,input,1,450.0,236.4,213.6,g_tile[7].u_tile/fib_end,0.0,64.5,64.5,g_tile[6].u_tile/fib_end

@@ -1,6 +1,6 @@
 mode,corner,port,direction,width,late_budget_ps,late_worst_ps,late_margin_ps,late_worst_at,early_budget_ps,early_worst_ps,early_margin_ps,early_worst_at
-func,slow,fib_close,input,1,540.0,377.1,162.9,g_tile[4].u_tile/fib_close,0.0,146.3,146.3,g_tile[6].u_tile/fib_close
-func,slow,fib_cols,input,5,450.0,413.7,36.3,g_tile[4].u_tile/fib_cols[1],0.0,85.6,85.6,g_tile[2].u_tile/fib_cols[0]
+func,slow,fib_close,input,1,540.0,376.5,163.5,g_tile[4].u_tile/fib_close,0.0,146.3,146.3,g_tile[6].u_tile/fib_close
+func,slow,fib_cols,input,5,450.0,413.6,36.4,g_tile[4].u_tile/fib_cols[1],0.0,85.6,85.6,g_tile[2].u_tile/fib_cols[0]
 func,slow,fib_data,input,256,700.0,652.8,47.2,g_tile[3].u_tile/fib_data[239],0.0,69.0,69.0,g_tile[5].u_tile/fib_data[205]
 func,slow,fib_end,input,1,450.0,411.9,38.1,g_tile[7].u_tile/fib_end,0.0,138.6,138.6,g_tile[6].u_tile/fib_end
 func,slow,fib_first,input,1,450.0,399.4,50.6,g_tile[4].u_tile/fib_first,0.0,143.4,143.4,g_tile[2].u_tile/fib_first
