@@ -38,7 +38,7 @@ west edge (a pitch of about 0.126 um) and 135 on the east edge (about
 northwards on the west and east edges and eastwards on the south edge. In
 the register port the single-bit pins lie among the bits of the buses, so
 their ranges overlap. Positions are pin centres in the engine's placed
-database (run ``final-engine-20``), against which ``check-lef-pins`` holds
+database (run ``final-engine-21``), against which ``check-lef-pins`` holds
 the LEF abstract (see `Views`_).
 
 .. csv-table::
@@ -120,8 +120,8 @@ both pins with the same 100 MHz waveform.
 The requirement allows at most 595 ps at SS from the ``clk`` pin to every
 flop and SRAM clock pin, and 100 ps of skew over the sinks of both levels,
 ``s_axil_aclk`` included. The figures below come from flat timing of both
-levels with sign-off's extracted parasitics, run ``flat-9`` (the layouts of
-``final-engine-20`` and ``final-tile-12``). A latency is taken midway
+levels with sign-off's extracted parasitics, run ``flat-10`` (the layouts of
+``final-engine-21`` and ``final-tile-12``). A latency is taken midway
 between early and late arrival, from the clock's own pin. The SRAM clock
 pins among the sinks load the tree with the capacitance of the SRAMs'
 typical-only views at every corner.
@@ -133,8 +133,8 @@ typical-only views at every corner.
      - SS
      - FF
    * - Earliest and latest sink of both levels, and their spread
-     - 457.1 to 521.7 ps, 64.6 ps
-     - 277.2 to 345.8 ps, 68.6 ps
+     - 457.1 to 534.9 ps, 77.8 ps
+     - 284.2 to 345.8 ps, 61.6 ps
    * - The eight tile clock pins, earliest to latest
      - 231.2 to 243.1 ps
      - 159.5 to 170.0 ps
@@ -142,8 +142,8 @@ typical-only views at every corner.
      - 479.0 ps
      - 298.7 ps
    * - Mean of the ``s_axil_aclk`` registers
-     - 507.0 ps
-     - 287.7 ps
+     - 521.7 ps
+     - 295.5 ps
    * - Neighbours' registers, in the integration constraints
      - 595 ps
      - 371.0 ps (595 ps x 298.8 / 479.2)
@@ -151,12 +151,13 @@ typical-only views at every corner.
 The integration constraints take the two means of the top's ``clk``
 registers from the hand-off's own sessions on the engine's final database
 with the tile's views and sign-off's parasitics (479.2 ps at SS and
-298.8 ps at FF for ``final-engine-20``), within 0.2 ps of the flat figures
+298.8 ps at FF for ``final-engine-21``), within 0.2 ps of the flat figures
 above.
 
 Every figure of the requirement's clock section is met on these layouts:
-the latest sink at 521.7 ps, the spread of both levels 64.6 ps at SS and
-68.6 ps at FF, the tile clock pins within 11.9 ps of each other, the trunk
+the latest sink at 534.9 ps (an ``s_axil_aclk`` register), the spread of
+both levels 77.8 ps at SS and 61.6 ps at FF, the tile clock pins within
+11.9 ps of each other, the trunk
 at most 243.1 ps and each tile's own tree at most 275.7 ps with 49.5 ps of
 skew inside a tile.
 
@@ -268,7 +269,7 @@ In ``shift`` both clocks have a period of 10 ns and every port has 4,000 ps
 as its maximum and 0 as its minimum delay.
 
 Flat timing of both levels against the neighbours' registers (run
-``flat-9``, the layouts of ``final-engine-20`` and ``final-tile-12``, every
+``flat-10``, the layouts of ``final-engine-21`` and ``final-tile-12``, every
 port delay repeated against a virtual clock at the neighbours' latency:
 595 ps at SS, and 371.0 ps at FF, 595 ps scaled by the run's own means of
 the top's ``clk`` registers, 298.7 ps over 479.0 ps) reads:
@@ -281,13 +282,13 @@ the top's ``clk`` registers, 298.7 ps over 479.0 ps) reads:
      - Hold at SS
      - Hold at FF
    * - From the neighbours into the engine
-     - -67.1 ps (``s_axis_fiber_tdest[1]`` to the registered ``tready``),
+     - -66.9 ps (``s_axis_fiber_tdest[1]`` to the registered ``tready``),
        -56.5 ps (``s_axis_fiber_tkeep[6]`` to the keep check's register)
-     - +142.4 ps (``scan_in[35]``)
+     - +128.4 ps (``scan_in[35]``)
      - +104.7 ps (``s_axis_fiber_tdest[0]``)
    * - From the engine to the neighbours
-     - +161.6 ps (``m_axis_result_tid[1]``)
-     - +46.6 ps (``scan_out[0]``)
+     - +162.1 ps (``m_axis_result_tid[1]``)
+     - +50.3 ps (``scan_out[32]``)
      - +18.1 ps (``m_axis_result_tdata[11]``)
 
 The route stage's ECO holds every output in ``func``, the scan outputs
@@ -358,7 +359,7 @@ section is therefore an estimate.
      - 8.8
 
 The tile's figures come from the sign-off of ``final-tile-12`` (74.67 mW)
-and the engine's total from the sign-off of ``final-engine-20``
+and the engine's total from the sign-off of ``final-engine-21``
 (605.2 mW). The engine's sign-off counts each tile at the power of the
 tile's own run (597.4 mW for the eight), and the top logic's figure is the
 rest.
@@ -391,7 +392,7 @@ tile's M6 supply pins.
      - 2.774%
      - 2.756%
 
-The figures come from the sign-offs of ``final-engine-20`` and
+The figures come from the sign-offs of ``final-engine-21`` and
 ``final-tile-12``. Both levels meet their shares and the sum stays under 3%
 on each rail. Inside the tile, a pair of M5 straps runs over the last
 0.5 um of every row that ends beside a macro or at the core edge, and the
@@ -441,7 +442,7 @@ scan flops and shift at 100 MHz. Neither mode times a change of
 ``scan_en``, since each holds it constant, so the tester changes it only
 while both clocks are stopped. The scan shift simulation of the final
 netlists (``make scan-shift-tile scan-shift-engine`` on the netlists of
-``final-tile-12`` and ``final-engine-20``, 2,007 shift cycles in Icarus)
+``final-tile-12`` and ``final-engine-21``, 2,007 shift cycles in Icarus)
 passed every chain, 4 of 4 in the tile and 36 of 36 in the engine.
 
 Views
@@ -450,12 +451,12 @@ Views
 ``make handoff RUN_NAME=name`` writes the views into build/handoff from
 the final databases of both levels and the extracted parasitics of their
 sign-off runs. The last hand-off run, ``make handoff
-RUN_NAME=final-engine-20``, wrote them from the tile of ``final-tile-12``
-and the engine of ``final-engine-20`` at 0d3bfe3 (its manifest names the
-commit). The tile's sign-off gives SIGNOFF PASS. The engine's gives
-SIGNOFF OPEN: its ``electrical`` check finds six pins over the slew limit,
-the inputs of repeaters at the far end of long nets, which the README
-lists as open. The views are not released.
+RUN_NAME=final-engine-21``, wrote them from the tile of ``final-tile-12``
+and the engine of ``final-engine-21`` at 355d696 (its manifest names the
+commit). The sign-offs of both levels give SIGNOFF PASS. The project's
+flat checks still miss on these layouts (`Port timing`_; slew at tile
+inputs and one tile input budget, which the README lists as open), and the
+views are not released.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +505,7 @@ lists as open. The views are not released.
    * - Budget records
      - budget/port_budget_*.csv, budget/clocks_*.rpt
      - The tile port budget records and the clock reports of the flat runs
-       in runs/flat/: the clock reports and the final record of ``flat-9``,
+       in runs/flat/: the clock reports and the final record of ``flat-10``,
        and the first and revised records of ``flat-1`` and ``flat-2``
    * - Manifest
      - manifest.txt
@@ -541,7 +542,7 @@ side and layer and to within 0.001 um of its place in the placed database,
 the LEF's size to the die, and the supply pins to M9. Each has a case that
 must fail, in which ``check-liberty-arcs-fails`` holds the FF view to the
 SS flat figures and ``check-lef-pins-fails`` moves ``clk`` by 2 um. On the
-views of ``final-engine-20``, ``check-liberty-arcs-slow`` passed (612
+views of ``final-engine-21``, ``check-liberty-arcs-slow`` passed (612
 ports, 2,348 flat figures, the 4 arcs of the clock tree's path not
 compared, 0.0 ps the largest difference on an arc), as did
 ``check-liberty-arcs-fast``, and ``check-lef-pins`` held all 614 signal
@@ -557,7 +558,7 @@ the level's worst setup and hold slack must equal those of the flow's own
 constraints read as sign-off reads them, within 0.01 ps.
 ``check-sdc-fails`` runs it on the four files of constraints/, which were
 copied unchanged by earlier hand-offs, at SS, and each must fail. On the
-final databases of ``final-tile-12`` and ``final-engine-20`` with
+final databases of ``final-tile-12`` and ``final-engine-21`` with
 sign-off's extraction all twelve files passed, with 2,297 figures each in
 ``func`` and 2,054 in ``shift`` for the engine and 1,419 and 1,407 for the
 tile. All four cases of ``check-sdc-fails`` failed, since reading stopped
@@ -570,9 +571,9 @@ The Liberty view has these limits:
   neighbours on the view is therefore optimistic by the difference between
   each output's latest and earliest change, which ``check-liberty-arcs``
   reports for each group of ports (its early column, the largest over the
-  group's outputs). On the views of ``final-engine-20`` it reads 100.3 ps
-  at SS for the ``s_axil`` outputs and 22.6 to 36.0 ps for each other
-  group, and 46.3 ps and 11.8 to 21.5 ps at FF. Hold at the engine's
+  group's outputs). On the views of ``final-engine-21`` it reads 100.3 ps
+  at SS for the ``s_axil`` outputs and 22.6 to 35.8 ps for each other
+  group, and 46.3 ps and 11.8 to 21.4 ps at FF. Hold at the engine's
   outputs must be timed on the netlists and SPEF with the integration
   constraints.
 - The engine's view is written flat on both levels' netlists, not through

@@ -97,7 +97,7 @@ export SPGEMM_NEIGHBOUR_HOLD_MARGIN = 5
 # 20% below the limit for the routed wires' detours.
 export SLEW_MARGIN = 20
 
-# The slew ECO stage (make eco-slew-engine, not part of make final-engine)
+# The slew ECO stage (make eco-slew-engine, run by make final-engine)
 # puts repeaters along the routed wire of each pin still over the slew limit
 # after the SLVT swap, one every 80 um of wire or less (flow/engine/eco_slew.tcl;
 # an 80 um run of M2 or M3 extracts at about 2.5 kOhm and 14 fF).
